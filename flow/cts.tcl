@@ -47,8 +47,15 @@ foreach inst [$block getInsts] {
 
 # Trees below the trunk and from the ring clock's pin
 # The builder's own latency balancing is off: it raised the latest arrival by 150 to 250 ps here, and balance_tree does better.
+# With CTS_GATED_TREES at 0, each clock gate drives its registers itself and the builder gets the trunk's tap and the
+# ring clock alone; the gates' groups are then small enough for the gate cell to drive.
+set tree_args {}
+if {!$::env(CTS_GATED_TREES)} {
+    set ring_port_net [[$block findBTerm ring_clk] getNet]
+    set tree_args [list -clk_nets [list [$tap getName] [$ring_port_net getName]]]
+}
 clock_tree_synthesis -buf_list $::env(CTS_BUFFERS) -root_buf $::env(CTS_ROOT_BUFFER) -sink_clustering_enable \
-    -repair_clock_nets -no_insertion_delay
+    -repair_clock_nets -no_insertion_delay {*}$tree_args {*}$::env(CTS_ARGS)
 estimate_parasitics -placement
 
 # Hang the macros' clock pins on the nearest leaves of the tree

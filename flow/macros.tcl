@@ -1,5 +1,36 @@
 # Macro placement by master and instance name
 
+# Offset that puts every signal pin of a placed macro on the tracks of its layer, moving only across the pins' direction
+# (y for horizontal layers). Direction 1 moves up, -1 down. Pins whose layers run in both directions or that need
+# different offsets stop the floorplan.
+proc track_shift {inst direction} {
+    set block [ord::get_db_block]
+    set grids {}
+    foreach grid [$block getTrackGrids] {
+        set layer [$grid getTechLayer]
+        set along [expr {[$layer getDirection] eq "HORIZONTAL" ? [$grid getGridY] : [$grid getGridX]}]
+        dict set grids [$layer getName] [list [$layer getDirection] [lindex $along 0] [expr {[lindex $along 1] - [lindex $along 0]}]]
+    }
+    set shifts {}
+    foreach iterm [$inst getITerms] {
+        if {[[$iterm getMTerm] getSigType] ne "SIGNAL"} continue
+        foreach shape [$iterm getGeometries] {
+            lassign $shape layer box
+            lassign [dict get $grids [$layer getName]] layer_direction origin pitch
+            if {$layer_direction ne "HORIZONTAL"} {
+                error "macros: [$inst getName] has a pin on [$layer getName], which runs $layer_direction"
+            }
+            set centre [expr {([$box yMin] + [$box yMax]) / 2}]
+            set missed [expr {($centre - $origin) % $pitch}]
+            dict set shifts [expr {$direction > 0 ? ($pitch - $missed) % $pitch : -$missed}] 1
+        }
+    }
+    if {[dict size $shifts] != 1} {
+        error "macros: [$inst getName] needs [dict size $shifts] different track offsets: [dict keys $shifts]"
+    }
+    return [lindex [dict keys $shifts] 0]
+}
+
 set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
 set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
 set core_top [expr {[$core yMin] + ([$core dy] / $row_height) * $row_height}]
@@ -37,6 +68,11 @@ foreach slot [dict get $settings macros] {
     }
     $inst setOrient [dict get $slot orient]
     $inst setLocation $x $y
+
+    # Move the macro off the row grid onto the track grid, into the core: its pins must lie on their layer's tracks,
+    # since the router found no path to pins 6 to 24 nm off them (DRT-0255)
+    set shift [track_shift $inst [expr {[dict get $slot edge] eq "south" ? 1 : -1}]]
+    $inst setLocation $x [expr {$y + $shift}]
     $inst setPlacementStatus FIRM
 
     # Report the clock net as a check on connectivity
@@ -47,9 +83,10 @@ foreach slot [dict get $settings macros] {
         }
     }
     set box [$inst getBBox]
-    puts [format "macros: %-14s %-26s %-18s at %8.3f %8.3f to %8.3f %8.3f %s, clock %s" \
+    puts [format "macros: %-14s %-26s %-18s at %8.3f %8.3f to %8.3f %8.3f %s, %+d nm onto the tracks, clock %s" \
         $name [$inst getName] $master_name [microns [$box xMin]] [microns [$box yMin]] \
-        [microns [$box xMax]] [microns [$box yMax]] [$inst getOrient] [lsort -unique $clocks]]
+        [microns [$box xMax]] [microns [$box yMax]] [$inst getOrient] [expr {$shift * 1000 / [[ord::get_db_block] getDbUnitsPerMicron]}] \
+        [lsort -unique $clocks]]
 }
 
 # Every block instance must have a slot

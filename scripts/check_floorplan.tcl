@@ -163,7 +163,8 @@ foreach slot [dict get $settings macros] {
     set inst [lindex $found 0]
     set box [$inst getBBox]
     set x [microns [$box xMin]]
-    set edge_ok [expr {[dict get $slot edge] eq "south" ? [$box yMin] == [$core yMin] : [$core yMax] - [$box yMax] < 270}]
+    # Flush with the edge to within a row, since the floorplan moves each macro by up to one track pitch onto the tracks
+    set edge_ok [expr {[dict get $slot edge] eq "south" ? [$box yMin] - [$core yMin] >= 0 && [$box yMin] - [$core yMin] < 270 : [$core yMax] - [$box yMax] < 270}]
     check {[$inst getOrient] eq [dict get $slot orient] && abs($x - [dict get $slot x]) < 0.06 && $edge_ok} \
         "[dict get $slot slot] ([$inst getName]) is [$inst getOrient] at x $x on the [dict get $slot edge] edge"
 
@@ -180,6 +181,27 @@ foreach slot [dict get $settings macros] {
         }
     }
     set facing [expr {$west && !$east ? "west" : ($east && !$west ? "east" : "both")}]
+
+    # Every signal pin lies on a track of its layer: the router found no path to pins off them (DRT-0255)
+    set off_track 0
+    foreach iterm [$inst getITerms] {
+        if {[[$iterm getMTerm] getSigType] ne "SIGNAL"} continue
+        foreach shape [$iterm getGeometries] {
+            lassign $shape layer pin
+            set grid [$block findTrackGrid $layer]
+            if {[$layer getDirection] eq "HORIZONTAL"} {
+                set along [$grid getGridY]
+                set centre [expr {([$pin yMin] + [$pin yMax]) / 2}]
+            } else {
+                set along [$grid getGridX]
+                set centre [expr {([$pin xMin] + [$pin xMax]) / 2}]
+            }
+            if {($centre - [lindex $along 0]) % ([lindex $along 1] - [lindex $along 0])} {
+                incr off_track
+            }
+        }
+    }
+    check {$off_track == 0} "[$inst getName] has its signal pins on the tracks of their layers ($off_track off them)"
     check {$facing eq [dict get $pin_facing [$inst getOrient]]} "[$inst getName] has its pins on the $facing side"
 
     # A soft blockage covers the channel in front of the pins
