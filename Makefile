@@ -66,10 +66,12 @@ SIGNOFF_CONFIG := signoff/plt_search.toml
 OPENROAD := openroad -no_init -exit
 PLACED := $(FLOW_OUT)/5_2_place.odb
 
-.PHONY: all synth floorplan scan pdn global_place place views power-sources ci \
+# signoff runs the whole sign-off
+.PHONY: signoff all synth floorplan scan pdn global_place place views power-sources ci \
     check-setup check-floorplan check-floorplan-bad check-setup-bad signoff-early ci-flow ci-function clean-flow FORCE
 
-all: place
+# Everything from a clean checkout to the hand-off views
+all: handoff
 
 # Write a stage's input record, and touch it only when the content changed
 define record
@@ -186,6 +188,16 @@ ci-flow:
 	$(MAKE) -j2 FLOW_OUT=$(CI_OUT) GPL_TIMING_DRIVEN=0 CHECK_ODB=$(CI_OUT)/5_1_global_place.odb CHECK_STAGE=global \
 	    check-setup check-floorplan check-floorplan-bad check-setup-bad
 	$(MAKE) FLOW_OUT=$(CI_OUT) GPL_TIMING_DRIVEN=0 CHECK_ODB=$(CI_OUT)/5_1_global_place.odb signoff-early
+
+# Sign-off: the hand-off views, the sign-off command over every check, then the project's own checks on the final
+# database and netlist, and each own check on its bad input. Every part runs, and any failure fails the target.
+SIGNOFF_JOBS ?= 8
+signoff: handoff
+	@status=0; \
+	python3 scripts/power_sources.py --check $(FLOORPLAN_SETTINGS) $(SIGNOFF_CONFIG) || status=1; \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) || status=1; \
+	$(MAKE) --no-print-directory own-checks own-checks-bad DB=$(FLOW_OUT)/9_final.odb NETLIST=$(FLOW_OUT)/9_final.v || status=1; \
+	exit $$status
 
 clean-flow:
 	rm -rf $(FLOW_OUT)

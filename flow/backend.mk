@@ -1,28 +1,38 @@
 # Stages after placement: clock trees, routing, ECO and hand-off views
 
-# Clock tree settings
-CTS_TRUNK_BUFFER := BUFx16f_ASAP7_75t_L
+# Clock tree settings: every clock cell in SLVT; each clock gate copied for groups of at most 16 registers within
+# 20 um, and driving them itself; the core clock's tree below the trunk built by location, 10 loads to a buffer.
+# On the placement of 267 x 178 um, the builder's own trees reached the registers at 365 to 417 ps (SS), and these
+# at 298 to 335 ps.
+CTS_TRUNK_BUFFER := BUFx16f_ASAP7_75t_SL
 CTS_TRUNK_SPACING_UM := 75
-CTS_BUFFERS := BUFx4f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
-CTS_ROOT_BUFFER := BUFx12f_ASAP7_75t_L
-CTS_GATE_SINKS := 64
-CTS_GATE_CELL := ICGx3_ASAP7_75t_L
-CTS_BALANCE_BUFFER := BUFx4f_ASAP7_75t_L
-CTS_BALANCE_STEP_PS := 18
+CTS_BUFFERS := BUFx4f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL
+CTS_ROOT_BUFFER := BUFx12f_ASAP7_75t_SL
+CTS_GATE_SINKS := 16
+CTS_GATE_CELL := ICGx4_ASAP7_75t_SL
+CTS_BALANCE_BUFFER := BUFx4f_ASAP7_75t_SL
+CTS_BALANCE_STEP_PS := 14
 BACKEND_HOLD_MARGIN_PS := 10
-CTS_GATED_TREES := 1
+CTS_GATED_TREES := 0
+CTS_GATE_SPAN_UM := 20
+CTS_OWN_TREE := 1
+CTS_TREE_BUFFER := BUFx16f_ASAP7_75t_SL
+CTS_TREE_FANOUT := 10
 CTS_ARGS :=
-export CTS_GATED_TREES CTS_ARGS
+export CTS_GATED_TREES CTS_GATE_SPAN_UM CTS_OWN_TREE CTS_TREE_BUFFER CTS_TREE_FANOUT CTS_ARGS
 export CTS_TRUNK_BUFFER CTS_TRUNK_SPACING_UM CTS_BUFFERS CTS_ROOT_BUFFER CTS_GATE_SINKS CTS_GATE_CELL
 export CTS_BALANCE_BUFFER CTS_BALANCE_STEP_PS BACKEND_HOLD_MARGIN_PS
 
 # Routing settings
 ROUTE_ADJUSTMENT := 0.25
+# Hold margin of the repair at global route: with 10 ps there, the extracted routed database of the first back-end
+# run missed hold by 5.6 ps into the map RAMs' data pins, and its ECO's detailed route took as long as the first
+ROUTE_HOLD_MARGIN_PS := 20
 ROUTE_THREADS := 8
 # The filler matches each gap to its neighbours' implant, so each threshold voltage needs its own fill cells
 FILL_CELLS := $(foreach vt,L R SL,FILLERxp5_ASAP7_75t_$(vt) FILLER_ASAP7_75t_$(vt) DECAPx1_ASAP7_75t_$(vt) \
     DECAPx2_ASAP7_75t_$(vt) DECAPx4_ASAP7_75t_$(vt) DECAPx6_ASAP7_75t_$(vt) DECAPx10_ASAP7_75t_$(vt))
-export ROUTE_ADJUSTMENT ROUTE_THREADS FILL_CELLS
+export ROUTE_ADJUSTMENT ROUTE_HOLD_MARGIN_PS ROUTE_THREADS FILL_CELLS
 
 # Sign-off's folder, whose parasitics the ECO reads when they are newer than the routed database
 SIGNOFF_OUT := build/signoff/plt_search
@@ -43,14 +53,14 @@ cts: $(FLOW_OUT)/6_cts.odb
 $(FLOW_OUT)/6_cts.inputs: $(PLACED) flow/setup.tcl flow/cts.tcl flow/clock_trunk.tcl flow/fanout_tree.tcl flow/backend_common.tcl \
     $(FLOW_SDC) FORCE
 	$(call record,$(filter-out FORCE,$^),$(SS_LIBS) $(FF_LIBS) $(CTS_TRUNK_BUFFER) $(CTS_TRUNK_SPACING_UM) $(CTS_BUFFERS) \
-	    $(CTS_ROOT_BUFFER) $(CTS_GATE_SINKS) $(CTS_GATE_CELL) $(CTS_BALANCE_BUFFER) $(CTS_BALANCE_STEP_PS) $(BACKEND_HOLD_MARGIN_PS) $(CTS_GATED_TREES) $(CTS_ARGS))
+	    $(CTS_ROOT_BUFFER) $(CTS_GATE_SINKS) $(CTS_GATE_CELL) $(CTS_BALANCE_BUFFER) $(CTS_BALANCE_STEP_PS) $(BACKEND_HOLD_MARGIN_PS) $(CTS_GATED_TREES) $(CTS_GATE_SPAN_UM) $(CTS_OWN_TREE) $(CTS_TREE_BUFFER) $(CTS_TREE_FANOUT) $(CTS_ARGS))
 $(FLOW_OUT)/6_cts.odb: $(FLOW_OUT)/6_cts.inputs
 	$(call run,6_cts,$(OPENROAD) flow/cts.tcl)
 
 # Stage 7: global route with repair, then fill and detailed route
 global_route: $(FLOW_OUT)/7_1_global_route.odb
 $(FLOW_OUT)/7_1_global_route.inputs: $(FLOW_OUT)/6_cts.odb flow/setup.tcl flow/route.tcl flow/backend_common.tcl $(FLOW_SDC) FORCE
-	$(call record,$(filter-out FORCE,$^),$(SS_LIBS) $(FF_LIBS) $(ROUTE_ADJUSTMENT) $(BACKEND_HOLD_MARGIN_PS))
+	$(call record,$(filter-out FORCE,$^),$(SS_LIBS) $(FF_LIBS) $(ROUTE_ADJUSTMENT) $(ROUTE_HOLD_MARGIN_PS))
 $(FLOW_OUT)/7_1_global_route.odb: $(FLOW_OUT)/7_1_global_route.inputs
 	$(call run,7_1_global_route,ROUTE_STAGE=global $(OPENROAD) flow/route.tcl)
 

@@ -83,7 +83,7 @@ proc build_trunk {port master_name spacing target prefix} {
 
 # Clock gates that drive more than size sinks, cloned so that each copy drives one group of them by location.
 # Each copy shares the original's clock, enable and test enable, so it gates exactly the same cycles.
-proc split_clock_gates {net size} {
+proc split_clock_gates {net size {span 0}} {
     set block [ord::get_db_block]
     set copies 0
     foreach iterm [$net getITerms] {
@@ -97,8 +97,8 @@ proc split_clock_gates {net size} {
             lassign [$sink getAvgXY] found x y
             lappend pins [list $sink $x $y]
         }
-        if {[llength $pins] <= $size} continue
-        set groups [split_groups $pins $size]
+        set groups [split_groups $pins $size $span]
+        if {[llength $groups] == 1} continue
         set index 0
         foreach group $groups {
             if {$index == 0} {
@@ -190,6 +190,40 @@ proc attach_to_leaves {iterms leaves} {
     }
 }
 
+# Drive each pin from a buffer of its own beside it, fed from the net that feeds the nearest leaf buffer, so that the
+# pin's load (a macro's clock pin) slows no register's leaf. Hung on the leaves directly, the macros' clock pins
+# arrived 30 ps after the latest register.
+proc attach_through_buffers {iterms leaves master_name prefix} {
+    set block [ord::get_db_block]
+    set master [[ord::get_db] findMaster $master_name]
+    set index 0
+    foreach iterm $iterms {
+        lassign [$iterm getAvgXY] found x y
+        set best ""
+        set best_distance 0
+        foreach net $leaves {
+            lassign [[$net getFirstOutput] getAvgXY] found leaf_x leaf_y
+            set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+            if {$best eq "" || $distance < $best_distance} {
+                set best $net
+                set best_distance $distance
+            }
+        }
+        set feed [[[[$best getFirstOutput] getInst] findITerm A] getNet]
+        set buffer [odb::dbInst_create $block $master "${prefix}_$index"]
+        set branch [odb::dbNet_create $block "${prefix}_${index}_net"]
+        $branch setSigType CLOCK
+        [$buffer findITerm A] connect $feed
+        [$buffer findITerm Y] connect $branch
+        $iterm connect $branch
+        $buffer setLocation $x $y
+        $buffer setPlacementStatus PLACED
+        puts [format "clock_trunk: %s/%s on its own %s, fed from %s" [[$iterm getInst] getName] \
+            [[$iterm getMTerm] getName] $master_name [$feed getName]]
+        incr index
+    }
+}
+
 # Latest arrival of a clock's rising edge at a pin, in seconds
 proc pin_arrival {iterm} {
     set pin [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
@@ -233,7 +267,10 @@ proc clocked_arrival {sink} {
 
 # Delay the sinks of a tree that arrive more than window seconds before the latest one, with chains of buffers of
 # about step seconds each, to that window's start. Sinks on one net that need the same number of buffers share a chain.
-proc balance_tree {net master_name step window prefix} {
+# A second pass takes the first pass's target (latest), so that a chain that came out longer than estimated
+# does not raise the others: the first trees padded every branch to an overshoot of 76 ps that way.
+# Returns the latest arrival that the target was taken from.
+proc balance_tree {net master_name step window prefix {latest ""}} {
     set block [ord::get_db_block]
     set master [[ord::get_db] findMaster $master_name]
     sta::worst_slack_cmd max
@@ -241,16 +278,24 @@ proc balance_tree {net master_name step window prefix} {
     foreach sink [tree_sinks $net] {
         lappend arrivals [list $sink [clocked_arrival $sink]]
     }
-    set latest [tcl::mathfunc::max {*}[lmap item $arrivals {lindex $item 1}]]
+    set sorted [lsort -real [lmap item $arrivals {lindex $item 1}]]
+    set count [llength $sorted]
+    puts [format "clock_trunk: %s arrivals before balancing, earliest %.1f, median %.1f, 99th percentile %.1f, latest %.1f ps" \
+        [$net getName] [expr {[lindex $sorted 0] * 1e12}] [expr {[lindex $sorted [expr {$count / 2}]] * 1e12}] \
+        [expr {[lindex $sorted [expr {$count * 99 / 100}]] * 1e12}] [expr {[lindex $sorted end] * 1e12}]]
+    if {$latest eq ""} {
+        set latest [lindex $sorted end]
+    }
     set target [expr {$latest - $window}]
 
-    # Group the sinks by net and chain length
+    # A chain for each sink, placed on it, so that its last buffer drives one pin nearby. Chains shared by the sinks
+    # of a net drove groups spread over the net's area, and came out up to 76 ps longer than estimated.
     set groups {}
     foreach item $arrivals {
         lassign $item sink arrival
         set length [expr {int(round(($target - $arrival) / $step))}]
         if {$length > 0} {
-            dict lappend groups [list [[$sink getNet] getName] $length] $sink
+            dict lappend groups [list [[$sink getNet] getName] $length [[$sink getInst] getName]/[[$sink getMTerm] getName]] $sink
         }
     }
 
@@ -287,6 +332,7 @@ proc balance_tree {net master_name step window prefix} {
         }
         incr index
     }
-    puts [format "clock_trunk: %d sinks below %s, latest %.1f ps, %d chains of %d buffers (%s)" [llength $arrivals] \
-        [$net getName] [expr {$latest * 1e12}] $index $buffers $master_name]
+    puts [format "clock_trunk: %d sinks below %s, target %.1f ps, %d chains of %d buffers (%s)" [llength $arrivals] \
+        [$net getName] [expr {$target * 1e12}] $index $buffers $master_name]
+    return $latest
 }

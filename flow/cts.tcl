@@ -24,7 +24,7 @@ puts "cts: [llength $macro_clocks] macro clock pins taken off core_clk"
 
 # Split large gated groups by location, and give every clock gate a stronger cell.
 # A gate whose sinks spread over the die needs a deep tree below it, which set the latest arrival.
-set copies [split_clock_gates [$core_port getNet] $::env(CTS_GATE_SINKS)]
+set copies [split_clock_gates [$core_port getNet] $::env(CTS_GATE_SINKS) [dbu $::env(CTS_GATE_SPAN_UM)]]
 set gate_master [[ord::get_db] findMaster $::env(CTS_GATE_CELL)]
 set gates 0
 foreach inst [$block getInsts] {
@@ -49,9 +49,20 @@ foreach inst [$block getInsts] {
 # The builder's own latency balancing is off: it raised the latest arrival by 150 to 250 ps here, and balance_tree does better.
 # With CTS_GATED_TREES at 0, each clock gate drives its registers itself and the builder gets the trunk's tap and the
 # ring clock alone; the gates' groups are then small enough for the gate cell to drive.
+# With CTS_OWN_TREE at 1, the core clock's tree below the tap is built here by location, CTS_TREE_FANOUT loads to a
+# buffer, and the builder gets the ring clock alone. The builder's own tree halves the load at each level, which took
+# seven levels and 180 ps from the tap to the leaves.
 set tree_args {}
-if {!$::env(CTS_GATED_TREES)} {
-    set ring_port_net [[$block findBTerm ring_clk] getNet]
+set ring_port_net [[$block findBTerm ring_clk] getNet]
+if {$::env(CTS_OWN_TREE)} {
+    build_tree $tap $::env(CTS_TREE_BUFFER) $::env(CTS_TREE_FANOUT) core_clk_tree
+    foreach inst [$block getInsts] {
+        if {[string match core_clk_tree_* [$inst getName]]} {
+            [[$inst findITerm Y] getNet] setSigType CLOCK
+        }
+    }
+    set tree_args [list -clk_nets [list [$ring_port_net getName]]]
+} elseif {!$::env(CTS_GATED_TREES)} {
     set tree_args [list -clk_nets [list [$tap getName] [$ring_port_net getName]]]
 }
 clock_tree_synthesis -buf_list $::env(CTS_BUFFERS) -root_buf $::env(CTS_ROOT_BUFFER) -sink_clustering_enable \
@@ -59,15 +70,21 @@ clock_tree_synthesis -buf_list $::env(CTS_BUFFERS) -root_buf $::env(CTS_ROOT_BUF
 estimate_parasitics -placement
 
 # Hang the macros' clock pins on the nearest leaves of the tree
-attach_to_leaves $macro_clocks [tree_leaves $tap]
+if {$::env(CTS_OWN_TREE)} {
+    attach_through_buffers $macro_clocks [tree_leaves $tap] $::env(CTS_TREE_BUFFER) core_clk_macro
+} else {
+    attach_to_leaves $macro_clocks [tree_leaves $tap]
+}
 estimate_parasitics -placement
 
 # Delay the early branches of both trees to the latest one, twice, since the first pass only estimates each buffer's delay
 set step [expr {$::env(CTS_BALANCE_STEP_PS) * 1e-12}]
 set ring_net [[$block findBTerm ring_clk] getNet]
+set core_latest ""
+set ring_latest ""
 foreach pass {a b} {
-    balance_tree $tap $::env(CTS_BALANCE_BUFFER) $step 0 core_clk_balance_$pass
-    balance_tree $ring_net $::env(CTS_BALANCE_BUFFER) $step 0 ring_clk_balance_$pass
+    set core_latest [balance_tree $tap $::env(CTS_BALANCE_BUFFER) $step 0 core_clk_balance_$pass $core_latest]
+    set ring_latest [balance_tree $ring_net $::env(CTS_BALANCE_BUFFER) $step 0 ring_clk_balance_$pass $ring_latest]
     detailed_placement
     estimate_parasitics -placement
 }

@@ -1,18 +1,22 @@
 # Buffer tree for a high-fanout net, by location
 
-# Split pins into groups of at most size pins, halving along the longer side
-proc split_groups {pins size} {
-    if {[llength $pins] <= $size} {
+# Split pins into groups of at most size pins, halving along the longer side.
+# With a span (database units), a group is also halved while its longer side is more than span.
+proc split_groups {pins size {span 0}} {
+    if {[llength $pins] <= 1} {
         return [list $pins]
     }
     set xs [lmap pin $pins {lindex $pin 1}]
     set ys [lmap pin $pins {lindex $pin 2}]
     set dx [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
     set dy [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    if {[llength $pins] <= $size && ($span <= 0 || max($dx, $dy) <= $span)} {
+        return [list $pins]
+    }
     set sorted [lsort -integer -index [expr {$dx >= $dy ? 1 : 2}] $pins]
     set half [expr {[llength $sorted] / 2}]
-    return [concat [split_groups [lrange $sorted 0 [expr {$half - 1}]] $size] \
-        [split_groups [lrange $sorted $half end] $size]]
+    return [concat [split_groups [lrange $sorted 0 [expr {$half - 1}]] $size $span] \
+        [split_groups [lrange $sorted $half end] $size $span]]
 }
 
 # Drive each group from a buffer at its centre, level by level, until the net itself has few loads

@@ -36,7 +36,7 @@ if {$stage eq "global"} {
     global_route -end_incremental -congestion_report_file [file join $reports 7_1_congestion_design.rpt]
     estimate_parasitics -global_routing
     repair_timing -setup -repair_tns 100
-    repair_timing -hold -hold_margin $::env(BACKEND_HOLD_MARGIN_PS)
+    repair_timing -hold -hold_margin $::env(ROUTE_HOLD_MARGIN_PS)
     global_route -start_incremental
     detailed_placement
     global_route -end_incremental -congestion_report_file [file join $reports 7_1_congestion_timing.rpt]

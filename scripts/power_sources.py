@@ -27,19 +27,36 @@ def core_area(settings):
     return margin, margin, margin + sites * SITE_WIDTH, margin + rows * ROW_HEIGHT
 
 
-def m9_straps(settings):
-    """Centre lines of the M9 straps by net."""
-    strap = settings["power"]["m9"]
-    x_min, _, x_max, _ = core_area(settings)
-    straps = {"VDD": [], "VSS": []}
-    start = x_min + strap["offset"]
-    while start + strap["width"] <= x_max + 1e-9:
-        straps["VDD"].append(round(start + strap["width"] / 2, 4))
-        other = start + strap["width"] + strap["spacing"]
-        if other + strap["width"] <= x_max + 1e-9:
-            straps["VSS"].append(round(other + strap["width"] / 2, 4))
+STRAP_GRID = 0.32
+
+
+def straps(settings, layer, low_limit, high_limit):
+    """Lower and upper edges of a layer's straps by net, as pdngen lays them in the routed database: the first
+    strap is VSS, at the offset from the die's origin rounded up to the 0.32 um grid of M8 and M9, then VDD after
+    the spacing, repeated at the pitch while a strap fits inside the core (read off 4_pdn.odb at 264 x 176 and
+    267 x 178 um)."""
+    strap = settings["power"][layer]
+    first = math.ceil(strap["offset"] / STRAP_GRID - 1e-9) * STRAP_GRID
+    edges = {"VSS": [], "VDD": []}
+    start = first
+    while start + strap["width"] <= high_limit + 1e-9:
+        for net, shift in (("VSS", 0.0), ("VDD", strap["width"] + strap["spacing"])):
+            low = start + shift
+            if low >= low_limit - 1e-9 and low + strap["width"] <= high_limit + 1e-9:
+                edges[net].append((round(low, 4), round(low + strap["width"], 4)))
         start += strap["pitch"]
-    return straps
+    return edges
+
+
+def m9_straps(settings):
+    """Centre lines of the M9 straps by net, and the span of each net's M9 straps in y, which pdngen clips to
+    that net's first and last M8 strap."""
+    x_min, y_min, x_max, y_max = core_area(settings)
+    columns = straps(settings, "m9", x_min, x_max)
+    rows = straps(settings, "m8", y_min, y_max)
+    centres = {net: [round((low + high) / 2, 4) for low, high in columns[net]] for net in columns}
+    spans = {net: (rows[net][0][0], rows[net][-1][1]) for net in rows}
+    return centres, spans
 
 
 def sources(settings):
@@ -48,8 +65,7 @@ def sources(settings):
     pitch = power["bump_pitch"]
     half = power["bump_pad"] / 2
     step = power["source_step"]
-    _, y_min, _, y_max = core_area(settings)
-    straps = m9_straps(settings)
+    centres, spans = m9_straps(settings)
     points = {"VDD": [], "VSS": []}
     bumps = {"VDD": 0, "VSS": 0}
     for i in range(int(width // pitch) + 1):
@@ -57,10 +73,12 @@ def sources(settings):
             x, y = i * pitch, j * pitch
             net = "VDD" if (i + j) % 2 == 0 else "VSS"
             bumps[net] += 1
-            low = max(y - half, 0.0, y_min)
-            high = min(y + half, height, y_max)
+            low = max(y - half, 0.0, spans[net][0])
+            high = min(y + half, height, spans[net][1])
             fed = 0
-            for centre in straps[net]:
+            if high < low:
+                sys.exit(f"power_sources: the {net} bump at ({x}, {y}) lies beyond the ends of the {net} straps on M9")
+            for centre in centres[net]:
                 if abs(centre - x) > half or centre < 0 or centre > width:
                     continue
                 count = int(math.floor((high - low) / step + 1e-9))
@@ -74,7 +92,11 @@ def sources(settings):
 
 def render(settings):
     points, bumps = sources(settings)
-    lines = [BEGIN, "[power]"]
+    lines = [BEGIN, "[power]",
+             "# Workload: the sustained 32x32 run, from its third result to its last, as the bench prints the window",
+             'workload = "test=workload"',
+             'from_ns = "peak_from_ns"',
+             'to_ns = "peak_to_ns"']
     for net in ("VDD", "VSS"):
         lines.append(f"# {bumps[net]} {net} bumps, {len(points[net])} points")
         lines.append(f"sources.{net} = [")
