@@ -77,13 +77,15 @@ if {$::env(CTS_OWN_TREE)} {
 }
 estimate_parasitics -placement
 
-# Delay the early branches of both trees to the latest one, twice, since the first pass only estimates each buffer's delay
+# Delay the early branches of both trees to the latest one less a window, twice, since the first pass only estimates
+# each buffer's delay. The window keeps chains that come out long below the latest arrival (the insertion limit).
 set step [expr {$::env(CTS_BALANCE_STEP_PS) * 1e-12}]
+set window [expr {$::env(CTS_BALANCE_WINDOW_PS) * 1e-12}]
 set ring_net [[$block findBTerm ring_clk] getNet]
 set core_latest ""
 set ring_latest ""
 foreach pass {a b} {
-    set core_latest [balance_tree $tap $::env(CTS_BALANCE_BUFFER) $step 0 core_clk_balance_$pass $core_latest]
+    set core_latest [balance_tree $tap $::env(CTS_BALANCE_BUFFER) $step $window core_clk_balance_$pass $core_latest]
     set ring_latest [balance_tree $ring_net $::env(CTS_BALANCE_BUFFER) $step 0 ring_clk_balance_$pass $ring_latest]
     detailed_placement
     estimate_parasitics -placement

@@ -11,13 +11,13 @@ set routing [dict get $settings routing]
 set_routing_layers -signal [dict get $routing min_layer]-[dict get $routing max_layer] \
     -clock [dict get $routing clock_min_layer]-[dict get $routing max_layer]
 set_dont_use $::env(DONT_USE_CELLS)
-estimate_parasitics -placement
 
 # A tie cell beside each load. Synthesis ties every constant to one cell, and the routed database showed that
 # cell's net over the die, from the macros' mask pins to the reset synchronizers, at 1 ns of slew.
 foreach tie [list $::env(TIEHI_CELL_AND_PORT) $::env(TIELO_CELL_AND_PORT)] {
     repair_tie_fanout -separation 1.0 [join $tie /]
 }
+estimate_parasitics -placement
 
 # Port buffers and electrical repair
 buffer_ports -buffer_cell BUFx2_ASAP7_75t_L

@@ -141,8 +141,9 @@ foreach inst [$block getInsts] {
     if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
         lappend problems "outside the core"
     }
-    if {([$box xMin] - [$core xMin]) % $site_width || ([$box yMin] - [$core yMin]) % $row_height} {
-        lappend problems "off the site and row grid"
+    # x on the site grid; y is set by the M4 tracks, which the floorplan check holds the pins to, not by the rows
+    if {([$box xMin] - [$core xMin]) % $site_width} {
+        lappend problems "off the site grid"
     }
     if {[$inst getOrient] ni {R0 MY}} {
         lappend problems "orientation [$inst getOrient]"
