@@ -26,10 +26,10 @@ export CTS_BALANCE_BUFFER CTS_BALANCE_STEP_PS CTS_BALANCE_WINDOW_PS BACKEND_HOLD
 
 # Routing settings
 ROUTE_ADJUSTMENT := 0.25
-# Hold margin of the repair at global route: with 10 ps there, the extracted routed database of the first back-end
-# run missed hold by 5.6 ps into the map RAMs' data pins, and its ECO's detailed route took as long as the first
+# Hold margin of the repair at global route, on the global routes' parasitics: with 10 ps there, the extracted
+# routed database of the first back-end run missed hold by 5.6 ps into the map RAMs' data pins
 ROUTE_HOLD_MARGIN_PS := 20
-ROUTE_THREADS := 8
+ROUTE_THREADS := 10
 # The filler matches each gap to its neighbours' implant, so each threshold voltage needs its own fill cells
 FILL_CELLS := $(foreach vt,L R SL,FILLERxp5_ASAP7_75t_$(vt) FILLER_ASAP7_75t_$(vt) DECAPx1_ASAP7_75t_$(vt) \
     DECAPx2_ASAP7_75t_$(vt) DECAPx4_ASAP7_75t_$(vt) DECAPx6_ASAP7_75t_$(vt) DECAPx10_ASAP7_75t_$(vt))

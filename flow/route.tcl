@@ -36,8 +36,18 @@ if {$stage eq "global"} {
     global_route -end_incremental -congestion_report_file [file join $reports 7_1_congestion_design.rpt]
     estimate_parasitics -global_routing
     repair_timing -setup -repair_tns 100
-    repair_timing -hold -hold_margin $::env(ROUTE_HOLD_MARGIN_PS)
+
+    # Hold on the global routes' parasitics, read back as SPEF, with placement estimates as the source for new nets.
+    # With the global routes as the source, every hold buffer was routed again at once (updateDirtyRoutes under
+    # makeHoldDelay), and the repair of 10,034 endpoints had not finished after 35 minutes.
+    # The new buffers are routed when the incremental route ends.
+    estimate_parasitics -global_routing -spef_file [file join $out 7_1_global_route.spef]
+    estimate_parasitics -placement
+    foreach corner {ss ff} {
+        read_spef -corner $corner [file join $out 7_1_global_route_$corner.spef]
+    }
     global_route -start_incremental
+    repair_timing -hold -hold_margin $::env(ROUTE_HOLD_MARGIN_PS)
     detailed_placement
     global_route -end_incremental -congestion_report_file [file join $reports 7_1_congestion_timing.rpt]
     check_placement -verbose
