@@ -14,7 +14,7 @@ import time
 from liberty_models import ModelError, netlist_masters, write_models
 
 TESTBENCH = "scripts/reset_x_tb.sv"
-CLOCK_GATE_MODEL = "scripts/ICGx1_ASAP7_75t_L.sv"
+CLOCK_GATE_MODEL = "scripts/clock_gates.sv"
 MACRO_MODELS = "sim/*.sv"
 TIMEOUT_SECONDS = 1200
 

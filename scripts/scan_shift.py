@@ -17,7 +17,7 @@ USAGE = "usage: scan_shift.py NETLIST WORK_DIR"
 SCAN_PREFIX = "SDFH"
 PASS_THROUGH = ("BUF", "HB", "INV")
 TESTBENCH = "scripts/scan_shift_tb.sv"
-CLOCK_GATE_MODEL = "scripts/ICGx1_ASAP7_75t_L.sv"
+CLOCK_GATE_MODEL = "scripts/clock_gates.sv"
 MACRO_MODELS = "sim/*.sv"
 TIMEOUT_SECONDS = 600
 
