@@ -67,7 +67,7 @@ OPENROAD := openroad -no_init -exit
 PLACED := $(FLOW_OUT)/5_2_place.odb
 
 # signoff runs the whole sign-off
-.PHONY: signoff all synth floorplan scan pdn global_place place views power-sources ci \
+.PHONY: signoff picture all synth floorplan scan pdn global_place place views power-sources ci \
     check-setup check-floorplan check-floorplan-bad check-setup-bad signoff-early ci-flow ci-function clean-flow FORCE
 
 # Everything from a clean checkout to the hand-off views
@@ -198,6 +198,10 @@ signoff: handoff
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) || status=1; \
 	$(MAKE) --no-print-directory own-checks own-checks-bad DB=$(FLOW_OUT)/9_final.odb NETLIST=$(FLOW_OUT)/9_final.v || status=1; \
 	exit $$status
+
+# The committed picture of the routed block (doc/img/routed.png): the finish stage's picture, scaled
+picture: $(FLOW_OUT)/9_final.odb
+	convert $(FLOW_REPORTS)/9_final.png -resize 1100x -colors 96 doc/img/routed.png
 
 clean-flow:
 	rm -rf $(FLOW_OUT)

@@ -9,7 +9,8 @@ specification.
 Outline and pins
 ----------------
 
-The block is a 270 x 180 um rectangle, long side east-west. Samples enter on
+The block is a 267 x 178 um rectangle (die area 47,526 um2), long side
+east-west. Samples enter on
 the west edge, side information on the north edge, and results leave on the
 east edge. The ring, clocks, resets and test controls are on the south edge,
 with the two clock pins in its middle third. West and east pins are on M4 and
@@ -63,6 +64,12 @@ every macro's contents.
 Hand-off views
 --------------
 
-``make handoff`` writes the GDS, the LEF abstract, Liberty for each corner, the
-netlist, SPEF and the SDC into ``build/handoff/``. The README states which of
-them the present database supports.
+``make handoff`` (and ``make``) writes the GDS, the LEF abstract, a timing
+model for the slow and the fast corner, the netlists with and without supply
+pins, the SPEF and the SDC of the functional mode into ``build/handoff/``,
+under the names ``plt_search.*``. Each timing model is written in an OpenROAD
+session of its own with one corner loaded, from an SDC without the ports'
+driving cells, since a model written with several corners loaded took the slow
+corner's clock-to-output into the fast one. The macros in the GDS are empty
+cells with their LEF's name, to be replaced by the memory compiler's layouts.
+The README states which figures the present database supports.

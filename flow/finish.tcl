@@ -7,6 +7,24 @@ set block [ord::get_db_block]
 set ::clock_tree_built 1
 read_constraints
 
+# Give each net that bears an instance's name a name of its own. The result ports' nets are named like the
+# registers that drive them (res_data[i]), and the SPEF's internal nodes of such a net (res_data[i]:8) were read
+# as pins of the register, so sign-off's timing, power and drop runs lost those nets' parasitics.
+# The database keeps a register's brackets escaped (res_data\[11\]) and a bus bit's plain (res_data[11]), so names
+# are compared without the escapes.
+set instance_names {}
+foreach inst [$block getInsts] {
+    dict set instance_names [string map {\\ {}} [$inst getName]] 1
+}
+set renamed 0
+foreach net [$block getNets] {
+    if {[dict exists $instance_names [string map {\\ {}} [$net getName]]]} {
+        $net rename "[$net getName]_net"
+        incr renamed
+    }
+}
+puts "finish: $renamed nets renamed apart from the instances whose names they bore"
+
 # Check and save the final database
 check_placement -verbose
 global_connect

@@ -86,3 +86,36 @@ taps and fill. A record of each run is in the file named in the last column.
      - 95,224
      - 270 x 180
      - ``place_1.rst`` (its last section)
+   * - cts-2
+     - 8e2584f
+     - clock tree
+     - -1.2
+     - -6.0
+     - met
+     - not run
+     - not run
+     - 106,393
+     - 267 x 178
+     - ``backend_2.rst``
+   * - cts-3
+     - 084dca7
+     - clock tree
+     - -47.4
+     - -1,210
+     - met
+     - not run
+     - not run
+     - 104,856
+     - 267 x 178
+     - ``backend_2.rst``
+   * - route-2
+     - 254dfee
+     - global and detailed route, ECO, GDS
+     - met (extracted, after ECO)
+     - 0
+     - met (extracted, after ECO)
+     - 0
+     - 0
+     - 115,155
+     - 267 x 178
+     - ``backend_2.rst``

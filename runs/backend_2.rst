@@ -87,3 +87,45 @@ Setup after the tree read -47.4 ps: the reset-qualified enable of the 1,403
 clock gates (DR-4) is one net of 151 loads behind a CKINVDCx20, at 1.7 ns of
 slew into the gates' ENA pins. The tree stage repairs timing without an
 electrical repair, so the global-route stage's ``repair_design`` mends it.
+
+Routing
+-------
+
+============================ ========================= =========================
+figure                       global route              detailed route
+============================ ========================= =========================
+run time                     656 s                     53 min, 10 threads
+setup WNS / TNS at SS (ps)   +0.5 after repair         -8.6 / -14.3 (extracted)
+hold at FF (ps)              -4.6, TNS -14.9           -10.2, TNS -38.2 (extracted)
+overflow or DRC              0, 22% usage              0 after 7 passes
+antenna violations                                     0
+instances                    121,596                   285,684 with fill
+peak memory                                            41.6 GB
+============================ ========================= =========================
+
+Global routing had no overflow in its first pass (45% usage on M2, 35% on M3,
+under 21% above). Before repair it read -275 ps of setup: the clock gates'
+reset-qualified enable, as after the tree, which ``repair_design`` buffered.
+Setup repair then met setup with 49 buffers. The router's detailed passes left
+28,179, 3,318, 1,801, 55, 8, 8 and 0 violations.
+
+Hold at global route is repaired with a 20 ps margin on the global routes'
+parasitics, written as SPEF and read back, with placement estimates as the
+source for new nets (``flow/route.tcl``). With the global routes as the source,
+OpenROAD routed the design again for each hold buffer (the stack read
+``RepairHold::makeHoldDelay`` into ``GlobalRouter::updateDirtyRoutes``), and
+the repair of 10,034 endpoints had not finished after 35 minutes. The SPEF
+route inserted 10,080 hold buffers (2.9% of the cell area) in a few minutes.
+The clock skew at FF grows from 31 ps after the tree to 51 ps on the global
+routes, which is what the hold buffers cover.
+
+ECO
+---
+
+The ECO stage extracted the routed database in a session of its own, found
+setup -8.6 ps, hold -10.2 ps and 45 slew, capacitance or fanout violations,
+and repaired them with 9 buffers from ``repair_design``, one resized cell and
+57 hold buffers (281 s). It destroyed the wires of the 130 nets on new, resized
+or moved cells and routed them again in a session without timing views: the
+router's passes left 421, 17, 18, 1, 1 and 0 violations in 32 minutes, with no
+antenna violation.
