@@ -119,3 +119,25 @@ taps and fill. A record of each run is in the file named in the last column.
      - 115,155
      - 267 x 178
      - ``backend_2.rst``
+   * - signoff-1
+     - route-2's final database, 254dfee
+     - full sign-off, every mode and corner
+     - +17.2
+     - 0
+     - +9.7
+     - 0
+     - 0
+     - 115,155
+     - 267 x 178
+     - ``backend_2.rst``
+   * - signoff-2
+     - the same, nets renamed, 2dc0c07
+     - full sign-off, every mode and corner
+     - +17.2
+     - 0
+     - +9.7
+     - 0
+     - 0
+     - 115,155
+     - 267 x 178
+     - ``backend_2.rst``

@@ -129,3 +129,130 @@ and repaired them with 9 buffers from ``repair_design``, one resized cell and
 or moved cells and routed them again in a session without timing views: the
 router's passes left 421, 17, 18, 1, 1 and 0 violations in 32 minutes, with no
 antenna violation.
+
+Final database and hand-off
+---------------------------
+
+The final stage read the ECO's database, checked placement and antennas,
+wrote the netlists, the LEF abstract and the SDC, and extracted the SPEF: its
+own timing met setup at SS and hold at FF. The clock script (``make
+own-checks``) measured on it, with extracted parasitics:
+
+=========================== ========================== ==========================
+figure                      SS                         FF
+=========================== ========================== ==========================
+``core_clk`` insertion      238.5 to 337.1 ps          170.0 to 250.6 ps
+``core_clk`` skew           68.6 ps                    62.1 ps
+port registers from mean    11.4 ps (301 registers)    9.0 ps
+``ring_clk`` insertion      133.1 to 212.8 ps          86.7 to 144.1 ps
+=========================== ========================== ==========================
+
+Insertion is the latest late arrival at any sink (registers, clock gates and
+macro clock pins), so the 350 ps limit is met by 13 ps. The scan shift
+simulation passed through all 16 chains (14,146 flops) of the final netlist,
+and the four-state reset simulation passed on the RTL and on the final
+netlist. Both first failed to build, because the clock gate model held only
+``ICGx1``; ``scripts/clock_gates.sv`` now models every ICG cell of the kit.
+After the final stage renamed the result ports' nets (see signoff-1 below),
+the netlist drives those ports by ``assign`` statements, which the scan check
+refused; it now traces such a net under its port's name, and passed again
+(92 s), as did its bad case. Every own check and every bad case passed on the
+final database and netlist (``make own-checks own-checks-bad``, the scan
+check and its bad case run again after that change).
+Standard cells, taps and macros fill 56.0% of the core after the tree and
+hold repair (52.1% when placed), and 11.0% of the cells are SLVT.
+
+The GDS streams in 15 to 20 s with every kit cell as an instance and the
+five RAM masters as empty cells. ``doc/img/routed.png`` is the final stage's
+picture, scaled by ``make picture``.
+
+Sign-off
+--------
+
+Run signoff-1 (``signoff run signoff/plt_search.toml -j 10 --record``) judged
+the final database of this run in every mode at every corner, in 29 minutes,
+and ended ``SIGNOFF FAIL``: 21 checks passed; rtl, routing, power, ir,
+parasitics, clocks and electrical failed. What it found:
+
+- **parasitics, power, ir.** 63 nets had no or partial parasitics, and the
+  power run stopped::
+
+      error run: the parasitics do not fit the layout (pin res_data[13]:8 not found)
+
+  The result ports' nets are named ``res_data[i]`` like the registers that
+  drive them, so the SPEF's internal nodes of those nets (``res_data[13]:8``)
+  were read as pins of the registers. The final stage now renames each net
+  that bears an instance's name (63 nets); run signoff-2 judges that database.
+- **routing.** Only the pending row of the first run's DRT-0255 failed,
+  because nothing fails under it any more: the row is removed.
+- **clocks.** Clock-pin slew at TT reached 118.6 ps on 52 of 14,153 pins
+  against 60 ps, worst at ``request_data[2]/CLK`` on ``ring_clk``. Arrival,
+  skew and port-register items passed (port skew 44.6 ps by sign-off's
+  measure).
+- **electrical.** 12 pins over the 320 ps slew limit, up to 358 ps at the
+  scan enable pins of clock gate copies in ``u_traceback``: the copies made
+  at the tree stage joined the scan enable's buffer tree, built before them.
+- **rtl.** 396 RTL registers have no match in the final netlist (synthesis
+  merged or renamed them; ``mapper_map_v_wdata`` and ``mapper_map_h_wdata``
+  account for 256), 261 registers differ in the proof's free state and 120
+  are undecided. ``equiv`` proved the final netlist equal to the synthesized
+  one, and ``gatesim`` passed every bench run on both netlists. Not diagnosed
+  further.
+
+Slack at signoff-1, in ps (worst of func, scan_shift and mbist):
+
+======= ========================= ==================
+corner  setup                     hold
+======= ========================= ==================
+SS      +17.2 (func, mbist)       +30.5
+TT      +139.3 (func)             +20.7
+FF      +196.2 (func)             +9.7
+======= ========================= ==================
+
+Setup in scan_shift is +588 ps at SS.
+
+Run signoff-2 judged the final database with the renamed nets
+(``signoff run signoff/plt_search.toml -j 12 --record --out build/signoff2``,
+23 minutes) and ended ``SIGNOFF OPEN``: 25 checks passed, and rtl, clocks and
+electrical failed with the same figures as in signoff-1, each under its row in
+``signoff/pending``. Its figures are in ``runs/signoff.csv``. Parasitics,
+slack, power and IR drop now pass; slack is as in the table above.
+
+Power and IR drop
+~~~~~~~~~~~~~~~~~
+
+The workload is the bench's sustained 32x32 run (``test=workload``), counted
+over its peak window from the third result to the last, 24,641 to 35,110 ns
+(10,469 ns, as the bench prints it in ``peak_from_ns`` and ``peak_to_ns``),
+with activity from a simulation without cell delays. At the typical corner:
+
+=================================== ==========
+figure                              mW
+=================================== ==========
+total                               37.93
+macros (estimates, below)           15.63
+clock network                       12.38
+sequential                          5.80
+combinational                       4.12
+leakage                             0.27
+=================================== ==========
+
+The macros' power is the specification's estimate at 900 MHz, added to each
+instance, with the kit's own Liberty internal power removed (DR-7): 1.8 mW for
+each of the six 256x128 RAMs, 1.0 mW for the bin-cost RAM and each of the two
+history register files, 0.6 mW for each of the two bit-plane RAMs and the
+predictor register file, 15.6 mW in all. Sign-off read 15.63 mW.
+
+The static drop, at the workload's power and with the 24 bumps' feed points
+(163 on VDD and 168 on VSS, on the M9 straps under each 16 um pad) as the only
+sources, is 1.28% (8.97 mV) against the 2.4% limit. A sign-off of the first
+back-end run's routed database, run before this one, had stopped on the feed
+points: ``scripts/power_sources.py`` placed them on straps
+laid from the core's corner, VDD first, while pdngen lays M8 and M9 from the
+die's origin on a 0.32 um grid, VSS first, and ends each M9 strap at its net's
+last M8 strap::
+
+    error drop/VDD: power.sources: ['M9', 2.88, 1.08] lies on no wire of VDD
+
+The script now lays the straps as pdngen does, checked against the M8 and M9
+shapes of the placed database at 264 x 176 and 267 x 178 um.

@@ -39,15 +39,21 @@ def read_netlist(path, top):
     body = text[start.end():end]
     cells = []
     ports = {}
+    aliases = {}
     for statement in body.split(";"):
         statement = statement.strip()
         declaration = re.match(r"(input|output|inout)\s+(\[(\d+):(\d+)\]\s*)?(\S+)$", statement)
         if declaration:
             ports[declaration.group(5)] = declaration.group(1)
             continue
-        if not statement or statement.startswith(("wire", "module", "assign", "(")):
-            if statement.startswith("assign"):
+        if statement.startswith("assign"):
+            # A port driven by a net of another name: the net is traced under the port's name
+            alias = re.match(r"assign\s+(\\\S+|[\w.]+(?:\[\d+\])?)\s*=\s*(\\\S+|[\w.]+(?:\[\d+\])?)$", statement)
+            if not alias:
                 fail(f"{path} has an assign statement, which this check does not trace: {statement}")
+            aliases[alias.group(2)] = alias.group(1)
+            continue
+        if not statement or statement.startswith(("wire", "module", "(")):
             continue
         instance = re.match(r"(\S+)\s+(\\\S+|\S+)\s*\((.*)\)$", statement, re.S)
         if not instance:
@@ -57,6 +63,9 @@ def read_netlist(path, top):
             if net:
                 pins[pin] = net
         cells.append((instance.group(1), instance.group(2), pins))
+    for _, _, pins in cells:
+        for pin, net in pins.items():
+            pins[pin] = aliases.get(net, net)
     return cells, ports
 
 

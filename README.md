@@ -9,36 +9,49 @@ scan's palette, runs, indices, escape levels, updated predictor and cost. The
 block is built flat in ASAP7 at 900 MHz with twelve SRAM macros and its own
 power grid up to M9.
 
-![Placed layout](doc/img/placed.png)
+![Routed layout](doc/img/routed.png)
 
 ## Targets and results
 
 | target | limit | measured | run |
 | --- | --- | --- | --- |
-| core clock, setup at SS with 5% OCV | 1.111 ns, slack >= 0 | +12.2 ps | place-3, ideal clocks |
-| hold at FF | slack >= 0 | +9.4 ps | place-3, ideal clocks |
-| sustained 32x32 interval | 2,300 cycles | 1,885 (peak workload), 1,885 (all escape) | bench on 61b1172 |
-| sustained 16x16 interval | 650 cycles | 519 | bench on 61b1172 |
+| core clock, setup at SS, 5% OCV | 1.111 ns, slack >= 0 | +17.2 ps (func and mbist), +588 ps (scan_shift) | signoff-2 on route-2 |
+| setup at TT and FF | slack >= 0 | +139 ps TT, +196 ps FF (func) | signoff-2 |
+| hold at SS, TT and FF | slack >= 0 | +30.5, +20.7, +9.7 ps in every mode | signoff-2 |
+| sustained 32x32 interval | 2,300 cycles | 1,885 (peak workload), 1,885 (all escape) | signoff-2 bench |
+| sustained 16x16 interval | 650 cycles | 519 | signoff-2 bench |
 | mapper width | 16 to 32, planned 32 | 32 | `runs/map_width.rst` |
-| placed cells | about 50,000 (estimate) | 95,224 (101,773 with 6,549 taps) | place-3 |
-| synthesized cells | at most 150,000 | 96,455 (89,223 logic) | place-3 |
-| SLVT share | at most 28% | 10.9% | place-3 |
-| utilization | 52% | 50.7% | place-3 |
-| outline | 3:2, long side east-west | 270 x 180 um | 10a1382 |
-| clock insertion at SS | at most 350 ps | 358 to 503 ps, open | cts-1 |
-| clock skew | at most 80 ps | 42 ps (SS), 38 ps (FF) | cts-1 |
-| port registers from the mean arrival | within 50 ps | 13 ps (SS), 21 ps (FF) | cts-1 |
-| signal layers | M1 to M7 | global route on M2 to M7, no overflow | route-1 |
-| static IR drop | 2.4% at the workload's power | not run | |
-| DRC, LVS | no class beyond a stock block's | not run | |
-| coverage | 90% of lines and branches | 99.9% and 99.9% | b028fbc |
-| mutants | 26 of 30, 14 of 20 | 28 of 30, 18 of 20 | b028fbc |
+| placed cells | about 50,000 (estimate) | 115,155 routed (96,567 placed, before the tree and hold buffers) | route-2, place of 254dfee |
+| synthesized cells | at most 150,000 | 97,023 (89,813 logic) | signoff-2 |
+| clock insertion at SS | at most 350 ps | 238.5 to 337.1 ps (latest late arrival) | clock script on route-2 |
+| clock skew | at most 80 ps | 68.6 ps SS, 62.1 ps FF (clock script); 63.0 ps (sign-off) | route-2 |
+| port registers from the mean arrival | within 50 ps | 11.4 ps SS, 9.0 ps FF | clock script on route-2 |
+| clock-pin slew at TT | at most 60 ps (sign-off, ASAP7) | 118.6 ps, 52 of 14,153 pins over, open | signoff-1 and signoff-2 |
+| SLVT share | at most 28% | 11.0% of cells | own check on route-2 |
+| utilization | 52% | 52.1% placed, 56.0% routed | own check on route-2 |
+| outline | 3:2, long side east-west | 267 x 178 um, 47,526 um2 | a89aa19 |
+| signal layers | M1 to M7 | M2 to M7, M8 and M9 power only | route-2 |
+| DRC | no violation | 0 (router); sign-off `routing` passes, and `drc` passes on the 98 of 486 windows that it draws, with 66,758 markers in 18 rules that stock blocks break too, not judged | signoff-2 |
+| LVS | no mismatch | sign-off `lvs` passes (metal traced to the cells' pins) | signoff-1 and signoff-2 |
+| static IR drop | 2.4% at the workload's power | 1.28% (8.97 mV), VDD and VSS, fed at the 24 bumps | signoff-2 |
+| power at 900 MHz, peak workload | | 37.9 mW (15.6 mW macros, 12.4 mW clock), activity from 24,641 to 35,110 ns of the 32x32 workload run, without glitches; macro power is the stated estimate | signoff-2 |
+| coverage | 90% of lines and branches | passes (`coverage`) | signoff-2, and CI |
+| mutants | 26 of 30, 14 of 20 | passes (`mutants`) | signoff-2, and CI |
 
 ## Status
 
-This README describes commit 61b1172 and later. Each figure above names the
+This README describes the results of commit 2dc0c07, whose flow and sign-off
+configuration built and judged the database; later commits change documents
+only. Each figure above names the
 run or commit that made it, and the run records are in
-[runs/](runs/README.rst). The design is not signed off.
+[runs/](runs/README.rst). The design is not signed off: the last full
+sign-off run ended `SIGNOFF OPEN` (run signoff-2: 25 checks passed; rtl, clocks and electrical open, each in `signoff/pending`).
+
+**RTL freeze.** The RTL is frozen at commit 61b1172 (the last change to
+`rtl/`). A later RTL change needs a reason from a report, a review or a
+failing test. The outline is fixed at 267 x 178 um (3:2, long side
+east-west, die area 47,526 um2), sized from the placed design so that
+standard cells, taps and macros fill 52.1% of the core.
 
 Closed:
 
@@ -47,34 +60,55 @@ Closed:
 - The full RTL at `MAP_WIDTH` 32: every unit, the twelve macros with their
   wrappers and models, scan ports, clock gates, reset synchronizers, ring node,
   registers and memory BIST.
-- The testbench: ten runs, all passing on the RTL, with 99.9% line and branch
-  coverage and 28 of 30 and 18 of 20 mutants caught. The four survivors were
-  traced and change no port value.
-- The flow through placement on the designed floorplan, with setup met at SS
-  and hold met at FF in every mode before the clock tree, and the early
-  sign-off, setup and floorplan checks passing in CI.
+- The testbench: ten runs, all passing on the RTL and, in sign-off's gate
+  simulation, on the synthesized and the final netlists; coverage and mutants
+  run in CI.
+- The flow from a clean checkout to GDS and hand-off views (`make`), with the
+  macros on the M4 tracks, scan chains stitched by location, the clock trees,
+  global and detailed routing with no DRC violation, an ECO stage on the
+  routed database, fill, the GDS, netlists, SPEF, SDC, LEF and a timing model
+  per corner, each written in a session of its own.
+- `make signoff`: the hand-off views, the sign-off command over every check,
+  and the project's own checks (scan shift through all 16 chains, four-state
+  reset, clock arrivals, SLVT share, utilization), each also run once on a bad
+  input that it must fail. On this database its parts were run one at a time
+  (`make handoff`, `signoff run`, `make own-checks own-checks-bad` on the final
+  database and netlist); the target has not yet been run end to end from a
+  clean checkout.
 
 Open:
 
-- Clock insertion at SS reads 358 to 503 ps against 350 ps on the first clock
-  tree (run cts-1), although skew and port registers meet their limits.
-- Detailed routing stops with DRT-0255 beside `u_bincost_ram` (run route-1),
-  because the macros stand on rows and their M4 pins miss the M4 tracks by 6 to
-  24 nm. The floorplan must place them on the tracks. So no routed database,
-  GDS, hand-off views, IR-drop, DRC or LVS figures exist yet, and
-  `make signoff` has not been run. The ECO and finish stages are written but
-  have not run on a routed database.
-- The RTL is not frozen, and the outline (270 x 180 um) may still change.
-- The placed design has about 97,000 cells against the 50,000-cell estimate.
-  The trellis lanes, the traceback and emit unit and the mapper account for
-  most of it (see `runs/map_width.rst`).
+- The final netlist is not proved against the RTL: sign-off's `rtl` check
+  finds 396 RTL registers without a match in the netlist (synthesis merged or
+  renamed them, the map RAMs' write data among them) and 261 registers that
+  they feed differing in the proof's free state, with 120 undecided. The
+  final netlist is proved equal to the synthesized one and passes every bench
+  run at gate level. Not diagnosed further.
+- Clock-pin slew at TT reaches 118.6 ps against sign-off's 60 ps on 52 of
+  14,153 clock pins (worst on `ring_clk`); the trees' top nets and the ring
+  clock's branches need stronger or more buffers.
+- 12 pins exceed the 320 ps slew limit, up to 358 ps at the scan enable pins
+  of clock gate copies in the traceback unit, which joined the scan enable's
+  tree after it was built.
+- Standard cells, taps and macros fill 56.0% of the core after the clock
+  trees and 10,080 hold buffers, against the 52% to which the outline was
+  sized at placement (52.1%). The utilization check judges the placed
+  database and prints the routed figure unjudged.
+- Timing, power and IR drop through the macros rest on their typical-only
+  Liberty and the specification's power estimates, so those figures are
+  estimates.
+- The design has about 115,000 placed cells against the 50,000-cell
+  estimate: the trellis lanes, the traceback and emit unit and the mapper
+  account for most of it (see `runs/map_width.rst`), and the clock trees and
+  hold repair added about 19,000 buffers after placement.
 
 The items still failing stand in [signoff/pending](signoff/pending).
 
 ## Using the repository
 
 The specification is [doc/spec.rst](doc/spec.rst), the ports, packets,
-registers and resets are in [doc/interface.rst](doc/interface.rst), and the
+registers and resets are in [doc/interface.rst](doc/interface.rst), the
+integration notes are in [doc/integration.rst](doc/integration.rst), and the
 review findings with the runs that cover them are in
 [doc/design_review.rst](doc/design_review.rst). Run records are in
 [runs/](runs/).
@@ -90,15 +124,29 @@ review findings with the runs that cover them are in
 | `flow/` | Yosys and OpenROAD scripts, one per stage, and the floorplan settings |
 | `scripts/` | the project's own checks |
 | `signoff/` | sign-off configuration, locked limits and open items |
+| `runs/` | run records, and the figures of the last recorded sign-off run |
 
 The test command, which CI runs from a clean checkout, is:
 
     make ci
 
-It runs the sign-off command's lock, design, bench, coverage and mutant checks,
-the flow through global placement with its setup and floorplan checks, and the
-early sign-off of the placed database. `make place` builds the placed database
-in `build/flow/`.
+It runs the model's unit tests, the case generator check, the four-state
+reset simulation of the RTL, the sign-off command's lock, design, bench,
+coverage and mutant checks, the flow through global placement with its setup
+and floorplan checks and their bad inputs, and the early sign-off of the
+placed database.
+
+Other targets:
+
+| command | result |
+| --- | --- |
+| `make place` | placed database, `build/flow/5_2_place.odb` |
+| `make route` | clock trees, global and detailed routing, `build/flow/7_2_route.odb` |
+| `make` | everything to the hand-off views in `build/handoff/` |
+| `make signoff` | the hand-off views, then the whole sign-off and the project's own checks |
+
+A full run from a clean checkout takes about three hours on 10 to 15 cores,
+and detailed routing needs about 42 GB of memory.
 
 The project needs these tools on the machine: `signoff` (the sign-off command),
 Yosys 0.69 with `read_slang`, OpenROAD, OpenSTA, Verilator 5, Icarus Verilog,
