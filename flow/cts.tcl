@@ -38,6 +38,27 @@ foreach inst [$block getInsts] {
 }
 puts "cts: $copies clock gate copies, $gates gates now $::env(CTS_GATE_CELL)"
 
+# Give the enable nets of copied gates a tree by location. The copies share their gate's enable net, which spread
+# over the unit with no buffer below it: in run signoff-3 the mapper's copies had up to 341 ps at their enable pins
+# against 320 ps, where global route's repair had strung the loads on a few long wires.
+set enables [dict create]
+foreach inst [$block getInsts] {
+    if {[regexp {_copy[0-9]+$} [$inst getName]] && [string match ICG* [[$inst getMaster] getName]]} {
+        set net [[$inst findITerm ENA] getNet]
+        if {$net ne "NULL"} {
+            dict set enables $net 1
+        }
+    }
+}
+set trees 0
+foreach net [dict keys $enables] {
+    if {[llength [$net getITerms]] > $::env(TREE_FANOUT) + 1} {
+        build_tree $net $::env(TREE_BUFFER) $::env(TREE_FANOUT) [$net getName]_enable_cts
+        incr trees
+    }
+}
+puts "cts: $trees of [dict size $enables] enable nets of copied gates given trees"
+
 # Build the scan enable tree again, since the gate copies joined its leaves (up to 358 ps at their SE pins)
 set enable_net [$block findNet [dict get $settings scan enable]]
 set removed [remove_tree $enable_net]
