@@ -92,9 +92,18 @@ $(FLOW_OUT)/8_4_eco.odb: $(FLOW_OUT)/8_4_eco.inputs
 	@if [ -e $(FLOW_OUT)/8_3_eco_repair.odb ]; then \
 	    $(MAKE) --no-print-directory eco-route ROUTE_INPUT=8_3_eco_repair.odb ROUTE_OUTPUT=8_4_eco.odb ECO_STEP=8_4_eco_route; \
 	fi
-.PHONY: eco-route
+# The router's incremental run can stop on a pin that it finds without an access point inside one of its later
+# windows (DRT-1231; an ECO route of run cts-6 stopped so on a scan flop's SE pin that it had not changed). The step
+# then routes every signal net again from its global route guides, in a session of its own.
+.PHONY: eco-route eco-route-session
 eco-route:
-	$(call run,$(ECO_STEP),ROUTE_INPUT=$(ROUTE_INPUT) ROUTE_OUTPUT=$(ROUTE_OUTPUT) $(OPENROAD) flow/detail_route.tcl)
+	@$(MAKE) --no-print-directory eco-route-session || { \
+	    grep -q 'DRT-1231' $(FLOW_LOGS)/$(ECO_STEP).log && \
+	    echo "make: $(ECO_STEP) stopped on DRT-1231, every signal net is routed again" && \
+	    $(MAKE) --no-print-directory eco-route-session ECO_STEP=$(ECO_STEP)_fresh ROUTE_FRESH=1; }
+ROUTE_FRESH ?= 0
+eco-route-session:
+	$(call run,$(ECO_STEP),ROUTE_FRESH=$(ROUTE_FRESH) ROUTE_INPUT=$(ROUTE_INPUT) ROUTE_OUTPUT=$(ROUTE_OUTPUT) $(OPENROAD) flow/detail_route.tcl)
 
 # Stage 9: final database, netlists, parasitics, abstract and picture
 final: $(FLOW_OUT)/9_final.odb
