@@ -196,3 +196,36 @@ taps and fill. A record of each run is in the file named in the last column.
      -
      - 267 x 178
      - ``backend_3.rst``
+   * - cts-6
+     - route-3's placement, flow of 244f9a9
+     - clock tree and global route trials of the repeater reach, with enable trees
+     - met (global route)
+     - 0
+     - met (global route)
+     - 0
+     - not run
+     -
+     - 267 x 178
+     - ``backend_4.rst``
+   * - route-4
+     - 244f9a9 from a clean checkout, 4af406f pulled in during global route
+     - synthesis to GDS and hand-off views
+     - +16.2 (extracted, after ECO)
+     - 0
+     - +10.1 (extracted, after ECO)
+     - 0
+     - 0 at detailed route and after each ECO
+     - 99,953
+     - 267 x 178
+     - ``backend_4.rst``
+   * - signoff-4
+     - route-4's final database
+     - full sign-off, every mode and corner, SIGNOFF PASS
+     - +16.2
+     - 0
+     - +10.1
+     - 0
+     - 0
+     - 99,953
+     - 267 x 178
+     - ``backend_4.rst``

@@ -88,7 +88,7 @@ Extraction after detailed route added 6 ps to the latest arrival in cts-5
 would then lie about 4 ps under the 350 ps limit, against 15 ps of margin
 sought for the chip's balancing, so the reach stays at 60 um. The few tree
 buffer inputs over 60 ps on wires that leave M6 and M7 are a known weakness of
-this tree; the release run's figures below say whether any remain.
+this tree; the release run kept them (below).
 
 ECO route: a pin without access point
 -------------------------------------
@@ -120,3 +120,133 @@ design again from its global route guides, as the detailed route stage does.
 The fallback was seen to run on a stand-in router that fails with DRT-1231,
 and its session was seen to take out the wires of 100,968 signal nets and
 start the router on the repaired database; it was not run to the end there.
+In the release run neither ECO route stopped, so the fallback did not run.
+
+The release run
+---------------
+
+One ``make signoff SIGNOFF_ARGS=--record SIGNOFF_JOBS=10`` ran from a clean
+checkout of commit 244f9a9 with an empty build folder (run route-4 for the
+flow, signoff-4 for the sign-off command). Commit 4af406f, the ECO route's
+fallback and this record's first sections, was pulled into the checkout while
+global route ran; the stages before the ECO read none of the files that it
+changed. Placement came out the same as route-3's, since nothing before the
+clock tree stage had changed, so the trials of cts-6 ran on this run's own
+placement. The run started at 20:58 and the flow's stages took 115 minutes,
+sign-off about 24 more; its last line::
+
+    SIGNOFF PASS plt_search: 29 passed; not applicable: frozen, antenna, rebuilt, levels, record
+
+Stage times (``times.txt`` of the build)::
+
+    1_synth 200 s status 0
+    5_1_global_place 892 s status 0
+    6_cts 201 s status 0
+    7_1_global_route 282 s status 0
+    7_2_route 2107 s status 0
+    8_1_eco_repair 176 s status 0
+    8_2_eco_route 1139 s status 0
+    8_3_eco_repair 163 s status 0
+    8_4_eco_route 1115 s status 0
+    9_final 154 s status 0
+
+The detailed route reached no violation in seven passes (31 minutes, 39.6 GB
+at its peak at 10 threads)::
+
+    [INFO DRT-0199]   Number of violations = 27206.
+    [INFO DRT-0199]   Number of violations = 3098.
+    [INFO DRT-0199]   Number of violations = 1650.
+    [INFO DRT-0199]   Number of violations = 40.
+    [INFO DRT-0199]   Number of violations = 2.
+    [INFO DRT-0199]   Number of violations = 2.
+    [INFO DRT-0199]   Number of violations = 0.
+
+The two ECO rounds on the flow's own extraction::
+
+    eco: setup 16.2 ps, hold 1.0 ps, 1 slew, capacitance or fanout violations
+    eco: 117 cells added, 219 nets to route again
+    eco_before: hold WNS at ff -4.3 ps, TNS -8.3 ps
+    eco: 24 cells added, 48 nets to route again
+
+The first round's routes moved hold at FF to -4.3 ps on two endpoints, which
+the second round repaired; its routes left 0 router violations.
+
+Before and after
+----------------
+
+Slack from sign-off (extracted, 5% OCV), clock figures from the project's
+clock script on the final database unless marked; hold buffers from the
+repair logs; utilization placed from the own check on the placed database,
+routed from sign-off's ``utilisation_pct``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - route-3 / signoff-3
+     - route-4 / signoff-4
+   * - setup WNS at SS (func, mbist)
+     - +7.8 ps
+     - +16.2 ps
+   * - setup TNS
+     - 0
+     - 0
+   * - hold WNS at FF
+     - -14.4 ps (13 endpoints)
+     - +10.1 ps
+   * - hold WNS at TT / SS
+     - -4.9 ps / +8.7 ps
+     - +19.8 ps / +25.6 ps
+   * - hold buffers (placement, global route, ECO)
+     - 2,307 (277, 1,315, 715)
+     - 2,088 (277, 1,672, 115 + 24)
+   * - core_clk insertion at SS, all sinks
+     - 228.1 to 308.6 ps
+     - 259.8 to 326.8 ps
+   * - core_clk register skew at SS / FF
+     - 50.0 / 44.2 ps
+     - 38.3 / 30.0 ps
+   * - port registers from the mean at SS (sign-off)
+     - 26.7 ps
+     - 7.8 ps
+   * - clock-pin slew at TT (sign-off, 14,218 pins)
+     - 42.2 ps
+     - 42.6 ps
+   * - tree buffer inputs over 60 ps at TT (clock script)
+     - 4, up to 71.7 ps
+     - 3, up to 65.1 ps
+   * - slew violations (sign-off, 320 ps)
+     - 16 enable pins at FF, up to 341 ps
+     - 0, worst 317.8 ps
+   * - router violations, DRC markers, LVS opens
+     - 42 (0 after ECO), 110, 1
+     - 0, 0, 0
+   * - utilization placed / routed
+     - 52.0% / 53.5%
+     - 51.95% / 53.5%
+   * - placed cells (sign-off)
+     - 100,062
+     - 99,953
+   * - clock network power / total at TT
+     - 9.9 / 35.2 mW
+     - 10.2 / 35.5 mW
+   * - static IR drop VDD / VSS
+     - 6.14 / 10.42 mV
+     - 6.03 / 10.4 mV
+
+The clock wires on M6 and M7 cost 18 ps of latest arrival against route-3's
+double-width wires (326.8 against 308.6 ps) and 0.3 mW of clock power, and
+bought a routing without violations, no open net and 12 ps less skew. The
+latest arrival is 23 ps under the 350 ps limit.
+
+Own checks on the final database (``make signoff``): scan shift through all
+16 chains (14,211 flops, 943 or 944 per core chain and 53 on the ring chain),
+four-state reset, SLVT share (12.9%) and utilization (51.95% placed) pass.
+The clock script fails on the three tree buffer inputs above::
+
+    check_clocks: FAIL func tt core_clk: 3 of 16597 tree pins over the 60 ps clock slew at TT, core_clk_tree_0_6/A at 65.1 ps
+    check_clocks: FAIL func ss core_clk: 3 of 16597 tree pins over the 60 ps clock slew at SS, core_clk_balance_a_branch_62/A at 70.0 ps
+
+Every register, gate and macro clock pin is within 60 ps at every corner; the
+three pins are inputs of tree buffers on the two nets described above. The
+worst paths are in ``paths_signoff4.rst``.

@@ -85,10 +85,12 @@ status reads done and failed in bits 1:0 and a single macro bit.
 Gate-level run
 --------------
 
-Sign-off's gate simulation ran ``test=mbist`` on the final netlist of run
-route-3 (commit 7c067d5) in run signoff-3, from three random start states and
-from all ones, and every run passed (``gatesim``, item ``final/test=mbist``).
-The run from seed 1 printed::
+Sign-off's gate simulation ran ``test=mbist`` on the final netlist of the
+release build route-4 (commit 4af406f) in run signoff-4, from three random
+start states and from all ones, and every run passed (``gatesim``, item
+``final/test=mbist``: "passes from seed1, seed2, seed3, ones"). It did the
+same on route-3's final netlist in run signoff-3. The run from seed 1 of
+signoff-4 printed::
 
     loaded 28 CUs of set mixed
     run mbist on set mixed, core period 1.111 ns

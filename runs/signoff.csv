@@ -4,16 +4,16 @@ plt_search,bench_cu32_interval_cycles,1885
 plt_search,bench_escape32_interval_cycles,1885
 plt_search,bench_peak_from_ns,24641
 plt_search,bench_peak_to_ns,35110
-plt_search,cell_area_um2,14439.7
+plt_search,cell_area_um2,14432.9
 plt_search,core_area_um2,46546.7
 plt_search,die_area_um2,47526
 plt_search,excepted_endpoints,476
 plt_search,exceptions,15
-plt_search,hold_slack_ns,-0.014355
+plt_search,hold_slack_ns,0.010067
 plt_search,max_delays_ns,1
 plt_search,period_ns,1.111
-plt_search,power_mw,35.2181
-plt_search,setup_slack_ns,0.007808
+plt_search,power_mw,35.5021
+plt_search,setup_slack_ns,0.016181
 plt_search,synth_cells,96346
 plt_search,timed_endpoints,93046
-plt_search,wire_length_um,725902
+plt_search,wire_length_um,727820
