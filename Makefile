@@ -37,7 +37,7 @@ SLOW_MACRO_LIBS := $(foreach macro,$(MACROS),$(VIEWS)/$(macro)_slow.lib)
 SS_LIBS := $(call cell_libs,SS) $(SLOW_MACRO_LIBS)
 FF_LIBS := $(call cell_libs,FF) $(foreach macro,$(MACROS),$(VIEWS)/$(macro)_fast.lib)
 TT_LIBS := $(call cell_libs,TT) $(foreach macro,$(MACROS),$(VIEWS)/$(macro)_typical.lib)
-export PLATFORM_DIR TECH_LEF SC_LEFS MACRO_LEFS SLOW_MACRO_LIBS SS_LIBS FF_LIBS TT_LIBS
+export FLOW_HOME PLATFORM_DIR TECH_LEF SC_LEFS MACRO_LEFS SLOW_MACRO_LIBS SS_LIBS FF_LIBS TT_LIBS
 
 # Synthesis settings
 SYNTH_LIBS := $(call cell_libs,SS)
