@@ -229,3 +229,14 @@ taps and fill. A record of each run is in the file named in the last column.
      - 99,953
      - 267 x 178
      - ``backend_4.rst``
+   * - release-4
+     - route-4's final database
+     - full sign-off with the release bars, SIGNOFF PASS
+     - +16.2
+     - 0
+     - +10.1
+     - 0
+     - 0
+     - 99,953
+     - 267 x 178
+     - ``backend_4.rst``

@@ -250,3 +250,22 @@ The clock script fails on the three tree buffer inputs above::
 Every register, gate and macro clock pin is within 60 ps at every corner; the
 three pins are inputs of tree buffers on the two nets described above. The
 worst paths are in ``paths_signoff4.rst``.
+
+Sign-off's DRC deck ran on 98 of the die's 486 windows, drawn by its seed, and
+found no marker in the 258 rules that it judges; it printed::
+
+    note: black boxes with no layout, taken as their LEF pins: fakeram7_128x64, fakeram7_256x32, fakeram_256x128, fakeregfile_128x64, fakeregfile_64x64
+    note: the deck ran on 98 of the die's 486 windows; --seed draws others
+    note: 66494 markers lie in 18 rules that stock blocks break too, and are not judged
+
+Release bars
+------------
+
+``signoff run signoff/plt_search.toml --release`` on route-4's build, from
+the same checkout (run release-4, 6 cores, beside other runs),
+ended::
+
+    SIGNOFF PASS plt_search: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+
+The ``record`` check passed there, since the figures equal those that
+signoff-4 wrote to ``runs/signoff.csv``.

@@ -19,9 +19,12 @@ views (run route-4) and ended `SIGNOFF PASS` (run signoff-4, 29 checks passed,
 4 not applicable). The run started from commit 244f9a9; commit 4af406f, a
 fallback of the ECO route step, was pulled into that checkout during global
 route, before any stage that reads the files it changed, so the build is that
-of 4af406f. Later commits change documents and the pending list only. One of
-the project's own checks, the clock script, fails on three clock tree buffer
-inputs (below); it stands in [signoff/pending](signoff/pending).
+of 4af406f. Later commits change documents, the pending list and the
+Makefile's export of `FLOW_HOME`'s default only. The release bars pass on the
+same build: `signoff run signoff/plt_search.toml --release` ended
+`SIGNOFF PASS` with 30 checks passed (run release-4). One of the project's
+own checks, the clock script, fails on three clock tree buffer inputs
+(below); it stands in [signoff/pending](signoff/pending).
 
 ## Targets and results
 
@@ -50,7 +53,7 @@ names another run. The record is [runs/backend_4.rst](runs/backend_4.rst).
 | utilization | 52% | 51.95% placed (own check), 53.5% routed | route-4, signoff-4 |
 | outline | 3:2, long side east-west, 47,526 um2 | 267 x 178 um, 47,526 um2 (goal met) | signoff-4 |
 | signal layers | M1 to M7 | M2 to M7, clock nets on M6 and M7, M8 and M9 power only | route-4 |
-| DRC | no violation | 0 markers (258 rules) | signoff-4 |
+| DRC | no violation | 0 markers of the 258 judged rules in the 98 of 486 windows that the deck ran on; 66,494 markers in 18 rules that stock blocks break too are not judged; macros are taken as their LEF pins | signoff-4 |
 | LVS | no mismatch | 0 opens, 0 shorts | signoff-4 |
 | static IR drop | 2.4% at the workload's power | 1.49% (VSS 10.4 mV; VDD 6.03 mV), fed at the 24 bumps | signoff-4 |
 | power at 900 MHz, peak workload | | 35.5 mW (15.6 mW macros, 10.2 mW clock), activity from 24,641 to 35,110 ns of the 32x32 workload run; macro power is the stated estimate | signoff-4 |
