@@ -16,7 +16,7 @@ power grid up to M9.
 This is release 1.0 of the block, signed off: one `make signoff` from a clean
 checkout with an empty build folder rebuilt the design to GDS and the hand-off
 views (run route-4) and ended `SIGNOFF PASS` (run signoff-4, 29 checks passed,
-4 not applicable). The run started from commit 244f9a9; commit 4af406f, a
+5 not applicable). The run started from commit 244f9a9; commit 4af406f, a
 fallback of the ECO route step, was pulled into that checkout during global
 route, before any stage that reads the files it changed, so the build is that
 of 4af406f. Later commits change documents, the pending list and the
