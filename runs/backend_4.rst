@@ -258,6 +258,11 @@ found no marker in the 258 rules that it judges; it printed::
     note: the deck ran on 98 of the die's 486 windows; --seed draws others
     note: 66494 markers lie in 18 rules that stock blocks break too, and are not judged
 
+Two more draws of 98 windows each on the same build, ``signoff run
+signoff/plt_search.toml --only drc --seed 2`` and ``--seed 3``, each with its
+own output folder, passed as well (``drc`` 3 of 3 items; 67,746 unjudged
+markers in the draw of seed 2). Whether the three draws overlap was not read.
+
 Release bars
 ------------
 

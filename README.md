@@ -53,7 +53,7 @@ names another run. The record is [runs/backend_4.rst](runs/backend_4.rst).
 | utilization | 52% | 51.95% placed (own check), 53.5% routed | route-4, signoff-4 |
 | outline | 3:2, long side east-west, 47,526 um2 | 267 x 178 um, 47,526 um2 (goal met) | signoff-4 |
 | signal layers | M1 to M7 | M2 to M7, clock nets on M6 and M7, M8 and M9 power only | route-4 |
-| DRC | no violation | 0 markers of the 258 judged rules in the 98 of 486 windows that the deck ran on; 66,494 markers in 18 rules that stock blocks break too are not judged; macros are taken as their LEF pins | signoff-4 |
+| DRC | no violation | 0 markers of the 258 judged rules in the 98 of 486 windows that the deck ran on, and in two more draws of 98 windows (seeds 2 and 3); 66,494 markers in 18 rules that stock blocks break too are not judged; macros are taken as their LEF pins | signoff-4 |
 | LVS | no mismatch | 0 opens, 0 shorts | signoff-4 |
 | static IR drop | 2.4% at the workload's power | 1.49% (VSS 10.4 mV; VDD 6.03 mV), fed at the 24 bumps | signoff-4 |
 | power at 900 MHz, peak workload | | 35.5 mW (15.6 mW macros, 10.2 mW clock), activity from 24,641 to 35,110 ns of the 32x32 workload run; macro power is the stated estimate | signoff-4 |
