@@ -240,3 +240,25 @@ taps and fill. A record of each run is in the file named in the last column.
      - 99,953
      - 267 x 178
      - ``backend_4.rst``
+   * - route-5
+     - 66c08f2 from a clean checkout
+     - synthesis to GDS and hand-off views, a repeat of route-4
+     - +16.2 (extracted, after ECO)
+     - 0
+     - +10.1 (extracted, after ECO)
+     - 0
+     - 0 at detailed route and after each ECO
+     - 99,953
+     - 267 x 178
+     - ``backend_4.rst``
+   * - signoff-5
+     - route-5's final database
+     - full sign-off, every mode and corner, SIGNOFF PASS
+     - +16.2
+     - 0
+     - +10.1
+     - 0
+     - 0
+     - 99,953
+     - 267 x 178
+     - ``backend_4.rst``

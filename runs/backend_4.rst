@@ -274,3 +274,18 @@ ended::
 
 The ``record`` check passed there, since the figures equal those that
 signoff-4 wrote to ``runs/signoff.csv``.
+
+Repeat from the release commit
+------------------------------
+
+A second ``make signoff SIGNOFF_ARGS=--record SIGNOFF_JOBS=10`` ran from a
+clean checkout of commit 66c08f2 (the first commit with this run's figures)
+with an empty build folder, beside other runs (route-5 for the flow, signoff-5
+for the sign-off command). Every stage's log lines compared so far are the
+same as route-4's, and the final netlist, DEF, the body of the SPEF and the
+SS timing model are byte for byte the same (the SPEF differs in its date
+line). Its sign-off wrote the same figures to ``runs/signoff.csv``. Its last line::
+
+    SIGNOFF PASS plt_search: 29 passed; not applicable: frozen, antenna, rebuilt, levels, record
+
+Its own checks gave the same results as route-4's: scan shift, four-state reset, SLVT share (12.9%) and utilization (51.95% placed) pass, the clock script fails on the same three tree buffer inputs (65.1 ps at TT at ``core_clk_tree_0_6/A``), and every bad input fails its check. ``make signoff`` therefore exits with status 2 after the own checks, as it did in route-4.

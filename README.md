@@ -22,7 +22,11 @@ route, before any stage that reads the files it changed, so the build is that
 of 4af406f. Later commits change documents, the pending list and the
 Makefile's export of `FLOW_HOME`'s default only. The release bars pass on the
 same build: `signoff run signoff/plt_search.toml --release` ended
-`SIGNOFF PASS` with 30 checks passed (run release-4). One of the project's
+`SIGNOFF PASS` with 30 checks passed (run release-4). A second run of `make signoff` from a clean checkout of
+commit 66c08f2 with an empty build folder (runs route-5 and signoff-5) rebuilt
+the same design: its final netlist, DEF, SPEF (but for its date line) and SS
+timing model are the same bytes as route-4's, its sign-off figures in `runs/signoff.csv` are the same, and it
+ended `SIGNOFF PASS`. One of the project's
 own checks, the clock script, fails on three clock tree buffer inputs
 (below); it stands in [signoff/pending](signoff/pending).
 
