@@ -13,22 +13,35 @@ power grid up to M9.
 
 ## Release 1.0
 
-This is release 1.0 of the block, signed off: one `make signoff` from a clean
-checkout with an empty build folder rebuilt the design to GDS and the hand-off
-views (run route-4) and ended `SIGNOFF PASS` (run signoff-4, 29 checks passed,
-5 not applicable). The run started from commit 244f9a9; commit 4af406f, a
-fallback of the ECO route step, was pulled into that checkout during global
-route, before any stage that reads the files it changed, so the build is that
-of 4af406f. Later commits change documents, the pending list and the
-Makefile's export of `FLOW_HOME`'s default only. The release bars pass on the
-same build: `signoff run signoff/plt_search.toml --release` ended
-`SIGNOFF PASS` with 30 checks passed (run release-4). A second run of `make signoff` from a clean checkout of
-commit 66c08f2 with an empty build folder (runs route-5 and signoff-5) rebuilt
-the same design: its final netlist, DEF, SPEF (but for its date line) and SS
-timing model are the same bytes as route-4's, its sign-off figures in `runs/signoff.csv` are the same, and it
-ended `SIGNOFF PASS`. One of the project's
-own checks, the clock script, fails on three clock tree buffer inputs
-(below); it stands in [signoff/pending](signoff/pending).
+The block is not signed off. The requirements (Verification and sign-off)
+count it signed off when one `make signoff` run gives `SIGNOFF PASS` at every
+level and the project's own scripts pass. Release 1.0 gives the first but not
+the second: one `make signoff` from a clean checkout with an empty build
+folder rebuilt the design to GDS and the hand-off views (run route-4) and
+ended `SIGNOFF PASS` in sign-off (run signoff-4, 29 checks passed, 5 not
+applicable), and the release bars passed on the same build
+(`signoff run signoff/plt_search.toml --release`, 30 checks passed, run
+release-4). The project's clock script then failed on three of the 16,597
+core clock tree buffer inputs, against 60 ps on every pin of both trees:
+65.1 ps at TT at `core_clk_tree_0_6/A` and 70.0 ps at SS at
+`core_clk_balance_a_branch_62/A`, so `make signoff` exits with status 2.
+The miss stands in [signoff/pending](signoff/pending) as `clock_tree_slew`.
+
+Release 1.0 is rebuilt by commit 50d517e:
+
+    git checkout 50d517e && make signoff
+
+The build of route-4 is that of commit 4af406f (the run started from 244f9a9,
+and 4af406f, a fallback of the ECO route step, was pulled into that checkout
+during global route, before any stage that reads the files it changed).
+Commits from 4af406f to 50d517e change documents, the pending list and the
+Makefile's export of `FLOW_HOME`'s default only. A second run of
+`make signoff` from a clean checkout of commit 66c08f2 with an empty build
+folder (runs route-5 and signoff-5) rebuilt the same design: its final
+netlist, DEF, SPEF (but for its date line) and SS timing model are the same
+bytes as route-4's, its sign-off figures in `runs/signoff.csv` are the same,
+it ended `SIGNOFF PASS` in sign-off, and the clock script failed on the same
+three pins.
 
 ## Targets and results
 
@@ -67,10 +80,14 @@ names another run. The record is [runs/backend_4.rst](runs/backend_4.rst).
 
 ## Status
 
-The design is signed off: run signoff-4 ended `SIGNOFF PASS`, with `slack`,
-`clocks`, `electrical`, `routing`, `drc`, `lvs`, `parasitics`, `power`, `ir`,
-`rtl`, `gatesim`, `faults` and the goal on the die area passing. The hand-off
-views in `build/handoff/` were built by the same run.
+The block is not signed off: the project's clock script fails on three core
+clock tree buffer inputs (65.1 ps at TT, 70.0 ps at SS, against 60 ps; the
+`clock_tree_slew` row of [signoff/pending](signoff/pending)), so the
+`make signoff` of release 1.0 exits with status 2. Sign-off itself ended
+`SIGNOFF PASS` in run signoff-4, with `slack`, `clocks`, `electrical`,
+`routing`, `drc`, `lvs`, `parasitics`, `power`, `ir`, `rtl`, `gatesim`,
+`faults` and the goal on the die area passing. The hand-off views in
+`build/handoff/` were built by the same run.
 
 **RTL freeze.** The RTL is frozen at commit 61b1172 (the last change to
 `rtl/`). A later RTL change needs a reason from a report, a review or a
