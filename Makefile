@@ -39,6 +39,17 @@ FF_LIBS := $(call cell_libs,FF) $(foreach macro,$(MACROS),$(VIEWS)/$(macro)_fast
 TT_LIBS := $(call cell_libs,TT) $(foreach macro,$(MACROS),$(VIEWS)/$(macro)_typical.lib)
 export FLOW_HOME PLATFORM_DIR TECH_LEF SC_LEFS MACRO_LEFS SLOW_MACRO_LIBS SS_LIBS FF_LIBS TT_LIBS
 
+# The clock script's Liberty: each corner's, with the sequential cells from copies whose clock gates keep their
+# rising CLK-to-GCLK arc when an enable is held at 1 (scripts/clock_gate_views.py)
+CLOCK_GATE_VIEWS := $(VIEWS)/clock_gates
+clock_libs = $(filter-out $(LIB_DIR)/asap7sc7p5t_SEQ_%,$(2)) \
+    $(foreach vt,$(VTS),$(CLOCK_GATE_VIEWS)/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib)
+CLOCK_SS_LIBS := $(call clock_libs,SS,$(SS_LIBS))
+CLOCK_TT_LIBS := $(call clock_libs,TT,$(TT_LIBS))
+CLOCK_FF_LIBS := $(call clock_libs,FF,$(FF_LIBS))
+CLOCK_VIEW_LIBS := $(filter $(CLOCK_GATE_VIEWS)/%,$(CLOCK_SS_LIBS) $(CLOCK_TT_LIBS) $(CLOCK_FF_LIBS))
+export CLOCK_SS_LIBS CLOCK_TT_LIBS CLOCK_FF_LIBS
+
 # Synthesis settings
 SYNTH_LIBS := $(call cell_libs,SS)
 DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
@@ -102,6 +113,11 @@ $(VIEWS)/$(1)_$(2).lib: $(LIB_DIR)/$(1).lib scripts/macro_views.py
 	python3 scripts/macro_views.py $$< $$@ $(2)
 endef
 $(foreach role,$(ROLES),$(foreach macro,$(MACROS),$(eval $(call macro_view,$(macro),$(role)))))
+
+# Clock gate views for the clock script
+$(CLOCK_GATE_VIEWS)/%.lib: $(LIB_DIR)/%.lib scripts/clock_gate_views.py
+	@mkdir -p $(CLOCK_GATE_VIEWS)
+	python3 scripts/clock_gate_views.py $< $@
 
 # Stage 1: synthesis
 synth: $(FLOW_OUT)/1_synth.v

@@ -33,7 +33,7 @@ check-reset-x:
 	exit $$status
 
 # Clock trees at SS, TT and FF in every mode
-check-clocks:
+check-clocks: $(CLOCK_VIEW_LIBS)
 	python3 scripts/check_clocks.py $(SIGNOFF_CONFIG) $(DB) $(CHECKS_OUT)/clocks
 
 # Share of SLVT cells and utilization of the core
@@ -63,10 +63,13 @@ check-reset-x-bad:
 	python3 scripts/expect_failure.py "FAIL smp_ready is X" -- python3 scripts/reset_x.py $(CHECKS_OUT)/reset_x_bad \
 	    --replace tests/cases/reset_sync_no_assert/plt_reset_sync.sv
 
-# Clocks: a clock-path transition limit that no tree meets.
-check-clocks-bad:
+# Clocks: a clock-path transition limit that no tree meets; a clock gate whose clock arc is disabled, so that the
+# registers behind it get no arrival.
+check-clocks-bad: $(CLOCK_VIEW_LIBS)
 	python3 scripts/expect_failure.py "clock-path transition, " -- \
 	    python3 scripts/check_clocks.py $(SIGNOFF_CONFIG) $(DB) $(CHECKS_OUT)/clocks_bad tests/cases/clock_transition_5ps.sdc
+	python3 scripts/expect_failure.py "sinks get no clock arrival" -- \
+	    python3 scripts/check_clocks.py $(SIGNOFF_CONFIG) $(DB) $(CHECKS_OUT)/clocks_bad_arrival tests/cases/clock_gate_arc_disabled.sdc
 
 # SLVT: a copy of the database with every standard cell in SLVT.
 check-slvt-bad:

@@ -67,10 +67,11 @@ def run_session(mode, sdc, corner, odb, spef, work_dir):
     report = os.path.join(work_dir, f"{mode}_{corner}.txt")
     if os.path.exists(report):
         os.remove(report)
+    # CLOCK_SS_LIBS and the like: the corner's Liberty with the clock gates' copies from scripts/clock_gate_views.py
     environment = dict(os.environ, CHECK_ODB=odb, MODE=mode, MODE_SDC=" ".join(sdc), CORNER=corner, CHECK_SPEF=spef,
-                       CORNER_LIBS=os.environ.get(f"{corner.upper()}_LIBS", ""), CLOCK_REPORT=report)
+                       CORNER_LIBS=os.environ.get(f"CLOCK_{corner.upper()}_LIBS", ""), CLOCK_REPORT=report)
     if not environment["CORNER_LIBS"]:
-        return report, [f"no Liberty for {corner}: {corner.upper()}_LIBS is empty"]
+        return report, [f"no Liberty for {corner}: CLOCK_{corner.upper()}_LIBS is empty"]
     command = ["openroad", "-no_init", "-exit", "scripts/check_clocks.tcl"]
     try:
         result = subprocess.run(command, env=environment, capture_output=True, text=True, timeout=TIMEOUT_SECONDS)
@@ -122,8 +123,8 @@ def judge(mode, corner, sinks, pins, ports, fanout, slew_limits):
     for clock in sorted({sink[0] for sink in sinks}):
         mine = [sink for sink in sinks if sink[0] == clock]
         timed = [sink for sink in mine if abs(sink[4]) != float("inf")]
-        held = [sink for sink in mine if abs(sink[4]) == float("inf") and sink[3]]
-        lost = [sink for sink in mine if abs(sink[4]) == float("inf") and not sink[3]]
+        held = [sink for sink in mine if sink[3]]
+        lost = [sink for sink in mine if abs(sink[4]) == float("inf")]
         data = [sink for sink in mine if sink[2] == "data"]
         registers = [sink for sink in timed if sink[2] in ("flop", "macro")]
         counts = {role: sum(1 for sink in mine if sink[2] == role) for role in ("flop", "macro", "gate")}
@@ -131,14 +132,13 @@ def judge(mode, corner, sinks, pins, ports, fanout, slew_limits):
                      f"{counts['gate']} clock gates)")
         if held:
             lines.append(f"{label} {clock}: {len(held)} sinks behind clock gates held open by case analysis, "
-                         f"which OpenSTA leaves without an arrival, have no insertion or skew in this mode")
+                         f"{sum(1 for sink in held if abs(sink[4]) != float('inf'))} of them with an arrival")
         if lost:
-            failures.append(f"{label} {clock}: {len(lost)} sinks get no clock arrival, such as {lost[0][1]}")
+            failures.append(f"{label} {clock}: {len(lost)} of {len(mine)} sinks get no clock arrival, such as {lost[0][1]}")
         if data:
             lines.append(f"{label} {clock}: {len(data)} register data pins on the clock network, such as {data[0][1]}")
         if not registers:
-            if not held:
-                failures.append(f"{label} {clock}: no register has a clock arrival")
+            failures.append(f"{label} {clock}: no register has a clock arrival")
             continue
 
         # Insertion to every timed sink, skew and mean over the registers
@@ -247,6 +247,8 @@ def main():
     for mode, _, corner in plan:
         report, problems = results[(mode, corner)]
         if problems:
+            for problem in problems:
+                print(f"check_clocks: FAIL {mode} {corner}: {problem}", flush=True)
             failures.extend(f"{mode} {corner}: {problem}" for problem in problems)
             continue
         try:

@@ -4,9 +4,23 @@ set report_path $::env(CLOCK_REPORT)
 set corner $::env(CORNER)
 puts "check_clocks: mode $::env(MODE) at $corner on $odb_path"
 
-# Read Liberty for this corner alone, so that every figure is this corner's
+# Read Liberty for this corner alone, so that every figure is this corner's. The clock gates must come from
+# the copies that scripts/clock_gate_views.py writes.
+set gate_views 0
 foreach lib $::env(CORNER_LIBS) {
     read_liberty $lib
+    if {[string match *SEQ* [file tail $lib]]} {
+        set handle [open $lib r]
+        set first [gets $handle]
+        close $handle
+        if {![string match "*Written by scripts/clock_gate_views.py*" $first]} {
+            error "check_clocks: $lib is not a copy written by scripts/clock_gate_views.py"
+        }
+        incr gate_views
+    }
+}
+if {!$gate_views} {
+    error "check_clocks: CORNER_LIBS holds no sequential-cell Liberty"
 }
 read_db $odb_path
 set block [ord::get_db_block]
@@ -54,8 +68,9 @@ foreach cell [all_registers -cells] {
 }
 
 # Walk each clock's network from its source, recording every pin on it with its arrival and slew.
-# OpenSTA passes no rising edge through a clock gate whose enable or test enable is held at 1 by
-# case analysis, so what lies behind such a gate is marked as held.
+# What lies behind a clock gate whose enable or test enable the mode holds at 1 is marked as held; the
+# clock gates' Liberty given in CORNER_LIBS keeps their rising CLK-to-GCLK arc in force there (see
+# scripts/clock_gate_views.py), so such sinks have an arrival like any other.
 proc cell_kind {cell} {
     set name [get_property $cell ref_name]
     if {[[[sta::sta_to_db_inst $cell] getMaster] isBlock]} {
