@@ -21,8 +21,14 @@ CTS_TREE_BUFFER := BUFx16f_ASAP7_75t_SL
 CTS_TREE_FANOUT := 10
 # Clock loads further than this from their driver get repeaters
 CTS_REPEATER_REACH_UM := 60
+# A balancing chain for a branch further than this from its net's driver starts with a tree buffer beside the
+# driver (0: every chain stands at its branch)
+CTS_INPUT_REACH_UM := 40
+# Tree groups whose centre lies on a macro are split at the macro
+CTS_TREE_AVOID_MACROS := 1
 CTS_ARGS :=
-export CTS_GATED_TREES CTS_GATE_SPAN_UM CTS_OWN_TREE CTS_TREE_BUFFER CTS_TREE_FANOUT CTS_ARGS CTS_REPEATER_REACH_UM
+export CTS_GATED_TREES CTS_GATE_SPAN_UM CTS_OWN_TREE CTS_TREE_BUFFER CTS_TREE_FANOUT CTS_ARGS CTS_REPEATER_REACH_UM CTS_INPUT_REACH_UM
+export CTS_TREE_AVOID_MACROS
 export CTS_TRUNK_BUFFER CTS_TRUNK_SPACING_UM CTS_BUFFERS CTS_ROOT_BUFFER CTS_GATE_SINKS CTS_GATE_CELL
 export CTS_BALANCE_BUFFER CTS_BALANCE_STEP_PS CTS_BALANCE_WINDOW_PS BACKEND_HOLD_MARGIN_PS
 
@@ -54,22 +60,22 @@ export HANDOFF KLAYOUT_LYT CELL_GDS RCX_RULES HANDOFF_SDC
 
 # Stage 6: clock trees, then repair with the trees' latencies
 cts: $(FLOW_OUT)/6_cts.odb
-$(FLOW_OUT)/6_cts.inputs: $(PLACED) flow/setup.tcl flow/cts.tcl flow/clock_trunk.tcl flow/fanout_tree.tcl flow/scan_order.tcl flow/backend_common.tcl \
+$(FLOW_OUT)/6_cts.inputs: $(PLACED) flow/setup.tcl flow/cts.tcl flow/clock_trunk.tcl flow/fanout_tree.tcl flow/scan_order.tcl flow/backend_common.tcl flow/strap_clearance.tcl \
     $(FLOW_SDC) FORCE
 	$(call record,$(filter-out FORCE,$^),$(SS_LIBS) $(FF_LIBS) $(CTS_TRUNK_BUFFER) $(CTS_TRUNK_SPACING_UM) $(CTS_BUFFERS) \
-	    $(CTS_ROOT_BUFFER) $(CTS_GATE_SINKS) $(CTS_GATE_CELL) $(CTS_BALANCE_BUFFER) $(CTS_BALANCE_STEP_PS) $(CTS_BALANCE_WINDOW_PS) $(CTS_GATED_TREES) $(CTS_GATE_SPAN_UM) $(CTS_OWN_TREE) $(CTS_TREE_BUFFER) $(CTS_TREE_FANOUT) $(CTS_ARGS) $(TREE_BUFFER) $(TREE_FANOUT) $(CTS_REPEATER_REACH_UM))
+	    $(CTS_ROOT_BUFFER) $(CTS_GATE_SINKS) $(CTS_GATE_CELL) $(CTS_BALANCE_BUFFER) $(CTS_BALANCE_STEP_PS) $(CTS_BALANCE_WINDOW_PS) $(CTS_GATED_TREES) $(CTS_GATE_SPAN_UM) $(CTS_OWN_TREE) $(CTS_TREE_BUFFER) $(CTS_TREE_FANOUT) $(CTS_ARGS) $(TREE_BUFFER) $(TREE_FANOUT) $(CTS_REPEATER_REACH_UM) $(CTS_INPUT_REACH_UM) $(CTS_TREE_AVOID_MACROS))
 $(FLOW_OUT)/6_cts.odb: $(FLOW_OUT)/6_cts.inputs
 	$(call run,6_cts,$(OPENROAD) flow/cts.tcl)
 
 # Stage 7: global route with repair, then fill and detailed route
 global_route: $(FLOW_OUT)/7_1_global_route.odb
-$(FLOW_OUT)/7_1_global_route.inputs: $(FLOW_OUT)/6_cts.odb flow/setup.tcl flow/route.tcl flow/backend_common.tcl $(FLOW_SDC) FORCE
+$(FLOW_OUT)/7_1_global_route.inputs: $(FLOW_OUT)/6_cts.odb flow/setup.tcl flow/route.tcl flow/backend_common.tcl flow/strap_clearance.tcl $(FLOW_SDC) FORCE
 	$(call record,$(filter-out FORCE,$^),$(SS_LIBS) $(FF_LIBS) $(ROUTE_ADJUSTMENT) $(ROUTE_HOLD_MARGIN_PS))
 $(FLOW_OUT)/7_1_global_route.odb: $(FLOW_OUT)/7_1_global_route.inputs
 	$(call run,7_1_global_route,ROUTE_STAGE=global $(OPENROAD) flow/route.tcl)
 
 route: $(FLOW_OUT)/7_2_route.odb
-$(FLOW_OUT)/7_2_route.inputs: $(FLOW_OUT)/7_1_global_route.odb flow/setup.tcl flow/route.tcl flow/backend_common.tcl FORCE
+$(FLOW_OUT)/7_2_route.inputs: $(FLOW_OUT)/7_1_global_route.odb flow/setup.tcl flow/route.tcl flow/backend_common.tcl flow/strap_clearance.tcl FORCE
 	$(call record,$(filter-out FORCE,$^),$(ROUTE_ADJUSTMENT) $(FILL_CELLS))
 $(FLOW_OUT)/7_2_route.odb: $(FLOW_OUT)/7_2_route.inputs
 	$(call run,7_2_route,ROUTE_STAGE=detailed $(OPENROAD) flow/route.tcl)

@@ -293,15 +293,35 @@ proc delay_branches {net master prefix needs_name} {
         }
         if {$shortest ne "" && $shortest > 0} {
             lassign [$inst getLocation] x y
+            # A branch further than the input reach from the net's driver takes its chain's first stage as a tree
+            # buffer beside the driver, which drives the wire to the rest of the chain, so that no balancing
+            # buffer's input ends a long wire of the driving net (70 ps of slew at SS in run signoff-4).
+            set first_master $master
+            set first_x $x
+            set first_y $y
+            set driver [$net getFirstOutput]
+            if {$driver ne "NULL" && [info exists ::env(CTS_INPUT_REACH_UM)] && $::env(CTS_INPUT_REACH_UM) > 0} {
+                lassign [[$driver getInst] getLocation] driver_x driver_y
+                if {abs($x - $driver_x) + abs($y - $driver_y) > [dbu $::env(CTS_INPUT_REACH_UM)]} {
+                    set first_master [[ord::get_db] findMaster $::env(CTS_TREE_BUFFER)]
+                    set first_x $driver_x
+                    set first_y $driver_y
+                    incr ::branch_chains_at_driver
+                }
+            }
             set from $net
             for {set stage 0} {$stage < $shortest} {incr stage} {
                 set name "${prefix}_branch_[incr ::branch_chain_count]"
-                set buffer [odb::dbInst_create $block $master $name]
+                set buffer [odb::dbInst_create $block [expr {$stage == 0 ? $first_master : $master}] $name]
                 set next [odb::dbNet_create $block "${name}_net"]
                 $next setSigType CLOCK
                 [$buffer findITerm A] connect $from
                 [$buffer findITerm Y] connect $next
-                $buffer setLocation $x $y
+                if {$stage == 0} {
+                    $buffer setLocation $first_x $first_y
+                } else {
+                    $buffer setLocation $x $y
+                }
                 $buffer setPlacementStatus PLACED
                 $buffer setSourceType TIMING
                 set from $next
@@ -395,10 +415,15 @@ proc balance_tree {net master_name step window prefix {latest ""}} {
         }
         incr index
     }
+    if {![info exists ::branch_chains_at_driver]} {
+        set ::branch_chains_at_driver 0
+    }
+    puts "clock_trunk: $::branch_chains_at_driver branch chains so far start beside their net's driver"
     puts [format "clock_trunk: %d sinks below %s, target %.1f ps, %d buffers ahead of branches, %d chains of %d buffers (%s)" \
         [llength $arrivals] [$net getName] [expr {$target * 1e12}] $shared $index $buffers $master_name]
     return $latest
 }
+
 
 # Drive the loads of a clock net that lie more than reach from its driver through repeaters, each placed at most
 # reach along the way to its group of loads, and repeat on each repeater's own net. Wires of 100 to 200 um with
@@ -459,6 +484,10 @@ proc split_long_net {net master reach prefix} {
             set iterm [lindex $pin 0]
             $iterm disconnect
             $iterm connect $branch
+        }
+        # Short of any macro on the way, since legalizing a repeater that lands on one takes it to the far side
+        while {$fraction > 0.1 && [llength [on_macro [expr {round($x0 + $fraction * ($cx - $x0))}] [expr {round($y0 + $fraction * ($cy - $y0))}]]]} {
+            set fraction [expr {$fraction - 0.05}]
         }
         $repeater setLocation [expr {round($x0 + $fraction * ($cx - $x0))}] [expr {round($y0 + $fraction * ($cy - $y0))}]
         $repeater setPlacementStatus PLACED

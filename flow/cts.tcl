@@ -4,6 +4,7 @@ source flow/fanout_tree.tcl
 source flow/clock_trunk.tcl
 source flow/backend_common.tcl
 source flow/scan_order.tcl
+source flow/strap_clearance.tcl
 read_corners
 read_db [file join $out 5_2_place.odb]
 set block [ord::get_db_block]
@@ -84,7 +85,11 @@ foreach inst [$block getInsts] {
 # seven levels and 180 ps from the tap to the leaves.
 set tree_args {}
 if {$::env(CTS_OWN_TREE)} {
-    build_tree $tap $::env(CTS_TREE_BUFFER) $::env(CTS_TREE_FANOUT) core_clk_tree
+    # Groups whose centre lies on a macro are split at the macro (CTS_TREE_AVOID_MACROS). Their buffers were
+    # legalized to the macro's edge, up to 20 um from the centre, after the repeater reach had been measured: in
+    # run signoff-4 a driver beside the map_v macros kept four loads 65 to 72 um away on their far side, with
+    # 70 ps of slew at SS at their inputs.
+    build_tree $tap $::env(CTS_TREE_BUFFER) $::env(CTS_TREE_FANOUT) core_clk_tree $::env(CTS_TREE_AVOID_MACROS)
     foreach inst [$block getInsts] {
         if {[string match core_clk_tree_* [$inst getName]]} {
             [[$inst findITerm Y] getNet] setSigType CLOCK
@@ -124,6 +129,13 @@ foreach pass {a b} {
     detailed_placement
     estimate_parasitics -placement
 }
+
+# Keep every buffer on a clock net above the leaves where its pins lie clear of the M6 and M7 straps, so that the
+# global router keeps those nets on the clock layers (flow/strap_clearance.tcl). On the release placement the router
+# had moved 23 of them down to M4 and M5.
+clear_clock_buffers_of_straps
+detailed_placement
+estimate_parasitics -placement
 
 # Stitch the scan chains again in clock tree order. Stitched by location before the tree, 9,546 of about 14,100
 # shifts crossed from one clock net to another, and each got a hold buffer.

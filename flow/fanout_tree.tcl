@@ -19,8 +19,62 @@ proc split_groups {pins size {span 0}} {
         [split_groups [lrange $sorted $half end] $size $span]]
 }
 
-# Drive each group from a buffer at its centre, level by level, until the net itself has few loads
-proc build_tree {net master_name size prefix} {
+# The macro a point lies on or within 2 um of, as {x0 y0 x1 y1}, or an empty list
+proc on_macro {x y} {
+    if {![info exists ::macro_boxes]} {
+        set ::macro_boxes {}
+        foreach inst [[ord::get_db_block] getInsts] {
+            if {[[$inst getMaster] isBlock]} {
+                set box [$inst getBBox]
+                lappend ::macro_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+            }
+        }
+    }
+    set margin [dbu 2]
+    foreach box $::macro_boxes {
+        lassign $box x0 y0 x1 y1
+        if {$x > $x0 - $margin && $x < $x1 + $margin && $y > $y0 - $margin && $y < $y1 + $margin} {
+            return $box
+        }
+    }
+    return {}
+}
+
+# Split a group of pins whose centre lies on a macro at the macro's middle, across its shorter side, until each
+# part's centre lies off every macro, so that its buffer is not legalized to the macro's edge, far from the part
+# on the other side
+proc split_off_macros {group} {
+    set x 0
+    set y 0
+    foreach pin $group {
+        incr x [lindex $pin 1]
+        incr y [lindex $pin 2]
+    }
+    set box [on_macro [expr {$x / [llength $group]}] [expr {$y / [llength $group]}]]
+    if {[llength $group] < 2 || ![llength $box]} {
+        return [list $group]
+    }
+    lassign $box x0 y0 x1 y1
+    set index [expr {($x1 - $x0) <= ($y1 - $y0) ? 1 : 2}]
+    set middle [expr {$index == 1 ? ($x0 + $x1) / 2 : ($y0 + $y1) / 2}]
+    set low {}
+    set high {}
+    foreach pin $group {
+        if {[lindex $pin $index] < $middle} {
+            lappend low $pin
+        } else {
+            lappend high $pin
+        }
+    }
+    if {![llength $low] || ![llength $high]} {
+        return [list $group]
+    }
+    return [concat [split_off_macros $low] [split_off_macros $high]]
+}
+
+# Drive each group from a buffer at its centre, level by level, until the net itself has few loads. With
+# avoid_macros, a group whose centre lies on a macro is split at the macro first.
+proc build_tree {net master_name size prefix {avoid_macros 0}} {
     set block [ord::get_db_block]
     set master [[ord::get_db] findMaster $master_name]
     set pins {}
@@ -38,7 +92,11 @@ proc build_tree {net master_name size prefix} {
     while {[llength $pins] > $size} {
         set next {}
         set index 0
-        foreach group [split_groups $pins $size] {
+        set groups [split_groups $pins $size]
+        if {$avoid_macros} {
+            set groups [concat {*}[lmap group $groups {split_off_macros $group}]]
+        }
+        foreach group $groups {
             set name "${prefix}_${level}_$index"
             set buffer [odb::dbInst_create $block $master $name]
             set branch [odb::dbNet_create $block "${name}_net"]

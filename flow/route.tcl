@@ -1,6 +1,7 @@
 # Global and detailed routing
 source flow/setup.tcl
 source flow/backend_common.tcl
+source flow/strap_clearance.tcl
 set stage $::env(ROUTE_STAGE)
 read_corners
 read_db [file join $out [expr {$stage eq "global" ? "6_cts.odb" : "7_1_global_route.odb"}]]
@@ -53,6 +54,12 @@ if {$stage eq "global"} {
     check_placement -verbose
     global_connect
     write_db [file join $out 7_1_global_route.odb]
+
+    # Clock nets above the leaves whose guides left the clock layers
+    lassign [low_clock_guides [[[[ord::get_db] getTech] findLayer [dict get $routing clock_min_layer]] getRoutingLevel]] \
+        low_nets low_length worst worst_length
+    puts [format "route: %d clock nets above the leaves with guides below %s, %.1f um in all (most %.1f um on %s)" \
+        $low_nets [dict get $routing clock_min_layer] $low_length $worst_length $worst]
 
     # Report
     estimate_parasitics -global_routing
