@@ -89,6 +89,14 @@ clock tree buffer inputs (65.1 ps at TT, 70.0 ps at SS, against 60 ps; the
 `faults` and the goal on the die area passing. The hand-off views in
 `build/handoff/` were built by the same run.
 
+The project's clock script reads clock gate views whose CLK-to-GCLK arcs keep
+no condition (`scripts/clock_gate_views.py`), so that in the scan shift mode
+it measures insertion and skew at every sink (it had left the 14,112 sinks
+behind held-open gates without an arrival), and it fails on any sink without
+one. On route-4's final database it gives the same insertion and skew in
+scan shift as in the functional mode, and it still fails there on the three
+tree buffer inputs.
+
 **RTL freeze.** The RTL is frozen at commit 61b1172 (the last change to
 `rtl/`). A later RTL change needs a reason from a report, a review or a
 failing test. The outline is fixed at 267 x 178 um (3:2, long side
@@ -135,6 +143,17 @@ Open:
   clock wires (route-3, illegal in the kit), clock wires on M6 and M7
   (route-4), and shorter repeater reach (cts-6, rejected at global route since
   it put the latest arrival within 10 ps of the insertion limit).
+- A fourth attempt at the three tree buffer inputs
+  ([runs/backend_5.rst](runs/backend_5.rst)) found two causes: the global
+  router's overflow iterations moved 23 clock nets above the leaves off M6
+  and M7 where their buffers sat under the power straps, and a tree driver
+  legalized beside the map_v macros kept four loads 65 to 72 um away on
+  their far side. The flow from commit 8c4967c keeps those buffers clear of
+  the straps, splits tree groups at macros and starts far balancing chains
+  beside their driver. On the release placement, at global route, no tree
+  pin is over 60 ps (worst 53.1 ps at SS, 45.6 ps at TT) and the latest
+  register arrival is 293.6 ps (321.1 ps in route-4). No full run of that
+  flow has finished yet, so release 1.0 stays the build of 50d517e.
 - Timing, power and IR drop through the macros rest on their typical-only
   Liberty and the specification's power estimates; the macros' GDS cells are
   empty.
