@@ -262,3 +262,14 @@ taps and fill. A record of each run is in the file named in the last column.
      - 99,953
      - 267 x 178
      - ``backend_4.rst``
+   * - cts-7
+     - route-4's placement, flow of 8c4967c and trials before it
+     - clock tree and global route trials a to n: strap clearance, tree groups split at macros, balancing chains beside the driver
+     - met (global route)
+     - 0
+     - met (global route)
+     - 0
+     - not run
+     -
+     - 267 x 178
+     - ``backend_5.rst``
