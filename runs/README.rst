@@ -273,3 +273,25 @@ taps and fill. A record of each run is in the file named in the last column.
      -
      - 267 x 178
      - ``backend_5.rst``
+   * - route-6
+     - 8c4967c from a clean checkout
+     - synthesis to GDS and hand-off views, release 1.0.1
+     - +16.7 (extracted, after ECO)
+     - 0
+     - +2.1 (extracted, after ECO)
+     - 0
+     - 0 at detailed route and after each ECO
+     - 99,715
+     - 267 x 178
+     - ``backend_5.rst``
+   * - signoff-6
+     - route-6's final database
+     - full sign-off, every mode and corner, SIGNOFF PASS; own checks pass
+     - +16.7
+     - 0
+     - +2.1
+     - 0
+     - 0
+     - 99,715
+     - 267 x 178
+     - ``backend_5.rst``

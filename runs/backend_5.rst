@@ -4,13 +4,16 @@ Back end, fifth run: clock tree buffer inputs
 Release 1.0 (build route-4) left three core clock tree buffer inputs over the
 specification's 60 ps of clock slew in the project's clock script: 65.1 ps at
 TT at ``core_clk_tree_0_6/A`` and 70.0 ps at SS at
-``core_clk_balance_a_branch_62/A`` (and ``core_clk_tree_0_3/A``). This record
+``core_clk_balance_a_branch_62/A`` (the third, ``core_clk_repeater_18/A``,
+had 68.0 ps at SS). This record
 holds the diagnosis on the release placement, the trials at the clock tree
-stage and at global route, and the change to the clock script's scan shift
-mode. Unless a line says otherwise, the trials start from route-4's placed
+stage and at global route, the change to the clock script's scan shift
+mode, and the release run route-6 that closed the miss. Unless a line says otherwise, the trials start from route-4's placed
 database (``5_2_place.odb``), run the flow's clock tree and global route
 stages, and read the clock script's sessions on the global routes' parasitics
-(the SPEF that the global route stage writes, SS and TT, functional mode).
+(the SS SPEF that the global route stage writes from its first global
+route, read for the SS and the TT session, functional mode; the clock nets above the leaves
+do not change after it in that stage, whose later repairs move only unheld cells).
 
 Diagnosis
 ---------
@@ -265,3 +268,115 @@ arrival). The new bad input, ``tests/cases/clock_gate_arc_disabled.sdc``,
 disables the CLK-to-GCLK arc of ``u_mapper.u_clock_gate.u_cell``; the script
 failed on it with ``sinks get no clock arrival`` (``check-clocks-bad``, both
 bad inputs failing as expected).
+
+The release run
+---------------
+
+One ``make signoff SIGNOFF_ARGS=--record SIGNOFF_JOBS=10`` ran from a clean
+clone of commit 8c4967c with an empty build folder (run route-6 for the
+flow, signoff-6 for the sign-off command), from 06:53 to 09:37, 164 minutes.
+Its placed database is the same bytes as route-4's, and its global route
+database the same bytes as trial n's. The stages' own lines::
+
+    route: 0 clock nets above the leaves with guides below M6, 0.0 um in all (most 0.0 um on )
+    [INFO RSZ-0032] Inserted 1458 hold buffers.
+    eco: setup 16.7 ps, hold 1.0 ps, 10 slew, capacitance or fanout violations
+    eco: 76 cells added, 147 nets to route again
+    eco: setup 16.7 ps, hold -2.0 ps, 0 slew, capacitance or fanout violations
+    eco: 3 cells added, 6 nets to route again
+
+(the ECO's figures are the worst slack at SS and FF on its own extraction; each round repairs hold with a 10 ps margin).
+Sign-off ended::
+
+    SIGNOFF PASS plt_search: 29 passed; not applicable: frozen, antenna, rebuilt, levels, record
+
+and the own checks::
+
+    own-checks: 0 of 5 failed
+    own-checks-bad: 0 of 5 failed
+
+The clock script on the final database, every mode at SS, TT and FF (the
+functional mode's lines; scan shift and mbist give the same insertion, skew
+and slew, scan shift with all 14,112 sinks behind held-open gates timed)::
+
+    check_clocks: func ss core_clk: insertion 237.7 to 299.4 ps (u_side.g_record[0].g_palette[8].color[3]/CLK), register mean 282.1 ps, skew 30.9 ps
+    check_clocks: func ss core_clk: clock slew at most 53.4 ps at u_side.g_record[0].g_palette[24].color[29]/CLK (flop), 0 of 16648 tree pins over 60 ps
+    check_clocks: func tt core_clk: clock slew at most 40.6 ps at u_side.g_record[0].g_palette[24].color[29]/CLK (flop), 0 of 16648 tree pins over 60 ps
+    check_clocks: func ff core_clk: insertion 159.2 to 202.4 ps (u_side.g_record[0].g_palette[8].color[3]/CLK), register mean 187.4 ps, skew 25.6 ps
+    check_clocks: func ff core_clk: clock slew at most 38.2 ps at core_clk_repeater_9/A (buffer), 0 of 16648 tree pins over 60 ps
+
+The worst tree buffer input is ``core_clk_repeater_9/A``: 45.7 ps at SS,
+39.8 ps at TT (its 52.7 ps at SS on trial n's global routes came down by
+7 ps with extraction, as route-4's far pins did).
+
+Before and after
+~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - route-4, signoff-4 (release 1.0)
+     - route-6, signoff-6
+   * - core_clk insertion at SS (clock script)
+     - 259.8 to 326.8 ps
+     - 237.7 to 299.4 ps (50.6 ps under 350)
+   * - register skew, SS / FF
+     - 38.3 / 30.0 ps
+     - 30.9 / 25.6 ps
+   * - port registers from the mean, SS / FF (sign-off)
+     - 7.8 / 8.9 ps
+     - 11.0 / 9.5 ps
+   * - tree pins over 60 ps
+     - 3 of 16,597 (70.0 ps SS, 65.1 ps TT)
+     - 0 of 16,648 (53.4 ps SS, 40.6 ps TT)
+   * - worst tree buffer input, SS / TT
+     - 70.0 / 65.1 ps
+     - 45.7 / 39.8 ps
+   * - clock nets above the leaves with guides below M6
+     - 23
+     - 0
+   * - setup at SS, func / scan_shift / mbist
+     - +16.2 / +548.0 / +16.2 ps
+     - +16.7 / +542.6 / +16.7 ps
+   * - hold at FF, every mode
+     - +10.1 ps (+10.8 mbist)
+     - +2.1 ps
+   * - slew or capacitance violations
+     - 0 (worst 317.8 ps)
+     - 0 (worst 312.1 ps)
+   * - hold buffers (placement, global route, ECO)
+     - 2,088 (277, 1,672, 139)
+     - 1,809 (277, 1,458, 74)
+   * - clock network power
+     - 10.2 mW
+     - 10.4 mW
+   * - total power
+     - 35.5 mW
+     - 35.7 mW
+   * - placed cells
+     - 99,953
+     - 99,715
+   * - utilization placed / routed
+     - 51.95% / 53.5%
+     - 51.95% / 53.5%
+   * - IR drop VDD / VSS
+     - 6.03 / 10.4 mV
+     - 6.14 / 10.6 mV
+   * - DRC, judged rules
+     - 0 markers
+     - 0 markers
+   * - LVS
+     - clean
+     - clean
+
+Hold at FF fell from +10.1 to +2.1 ps. The worst hold path is now an input
+port path (``side_data[46]`` to ``side_pred_write_data[46]``, see
+``paths_signoff6.rst``), whose register sits 27.5 ps after the ports'
+reference arrival with the check's derates. The ECO's second round found
+-2.0 ps on its own extraction and repaired with its 10 ps margin, and
+sign-off's extraction then read +2.1 ps on this path. The tree has 9
+more buffers and the clock network 0.2 mW more power (more tree buffers
+from the groups split at macros and the chains' first stages, 14 repeaters
+against 19). Clock power and hold buffers are within what the change
+accounts for.
