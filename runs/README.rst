@@ -295,3 +295,14 @@ taps and fill. A record of each run is in the file named in the last column.
      - 99,715
      - 267 x 178
      - ``backend_5.rst``
+   * - release-6
+     - route-6's final database
+     - full sign-off with the release bars, SIGNOFF PASS
+     - +16.7
+     - 0
+     - +2.1
+     - 0
+     - 0
+     - 99,715
+     - 267 x 178
+     - ``backend_5.rst``

@@ -380,3 +380,13 @@ more buffers and the clock network 0.2 mW more power (more tree buffers
 from the groups split at macros and the chains' first stages, 14 repeaters
 against 19). Clock power and hold buffers are within what the change
 accounts for.
+
+Release bars
+~~~~~~~~~~~~
+
+``signoff run signoff/plt_search.toml --release -j 10`` on route-6's build,
+in the checkout of the run with the pending list emptied as committed after
+it, ended (run release-6, 10:07)::
+
+    PASS  record       20 of 20 items passed, 0 s
+    SIGNOFF PASS plt_search: 30 passed; not applicable: frozen, antenna, rebuilt, levels
