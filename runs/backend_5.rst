@@ -390,3 +390,11 @@ it, ended (run release-6, 10:07)::
 
     PASS  record       20 of 20 items passed, 0 s
     SIGNOFF PASS plt_search: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+
+A second draw of the DRC deck's windows on route-6's GDS,
+``signoff run signoff/plt_search.toml --only drc --seed 2`` (run drc-6), also
+passed::
+
+    PASS  drc          3 of 3 items passed, 1709 s
+            note: the deck ran on 98 of the die's 486 windows; --seed draws others
+            note: 67661 markers lie in 18 rules that stock blocks break too, and are not judged

@@ -24,12 +24,13 @@ The release bars pass on the same build:
 `signoff run signoff/plt_search.toml --release` ended `SIGNOFF PASS`
 (run release-6). Nothing stands in [signoff/pending](signoff/pending).
 
-The release commit is the commit that carries this README. It is rebuilt by
+Release 1.0.1 is commit ed641e1. It is rebuilt by
 
-    make signoff
+    git checkout ed641e1 && make signoff
 
-from a clean checkout of it. Commits after 8c4967c change documents, run
-records and the pending list only, so their build is route-6's.
+Its build is that of 8c4967c, from which route-6 ran: the commits after
+8c4967c change documents, run records and the pending list only. Later
+commits add records only.
 
 Release 1.0.1 closes the miss that release 1.0 left: the clock script found
 three core clock tree buffer inputs over 60 ps in route-4 (65.1 ps at TT,
@@ -77,7 +78,7 @@ brackets where they differ. The records are
 | utilization | 52% | 51.95% placed (own check), 53.5% routed | route-6, signoff-6 |
 | outline | 3:2, long side east-west, 47,526 um2 | 267 x 178 um, 47,526 um2 (goal met) | signoff-6 |
 | signal layers | M1 to M7 | M2 to M7; clock nets above the leaves on M6 and M7 (none below M6 at global route); M8 and M9 power only | route-6 |
-| DRC | no violation | 0 markers of the 258 judged rules in the 98 of 486 windows that the deck ran on; 66,774 markers in 18 rules that stock blocks break too are not judged; macros are taken as their LEF pins | signoff-6 |
+| DRC | no violation | 0 markers of the 258 judged rules in the 98 of 486 windows that the deck ran on, and on a second draw of 98 windows (seed 2); 66,774 markers in 18 rules that stock blocks break too are not judged; macros are taken as their LEF pins | signoff-6, drc-6 seed 2 |
 | LVS | no mismatch | 0 opens, 0 shorts | signoff-6 |
 | static IR drop | 2.4% at the workload's power | 1.51% (VSS 10.6 mV; VDD 6.14 mV), fed at the 24 bumps; 13.25 mV (VSS) and 7.67 mV (VDD) at 1.25 times the power, against 21 mV | signoff-6 |
 | power at 900 MHz, peak workload | | 35.7 mW (15.6 mW macros, 10.4 mW clock), activity from 24,641 to 35,110 ns of the 32x32 workload run; macro power is the stated estimate | signoff-6 |
@@ -154,11 +155,11 @@ Open:
 - Hold at FF after extraction is +2.1 ps (side_data[46] to
   side_pred_write_data[46]), against +10.1 ps in route-4: met, with less
   margin for the chip's own variation.
-- The DRC deck judged 98 of the 486 windows of route-6's GDS (route-4 was
-  also clean on two more draws); the 18 rules that stock blocks break are
-  not judged.
-- `make signoff` from the release commit itself was not run again; the run
-  was from 8c4967c, and later commits change no input of the build.
+- The DRC deck judged two draws of 98 of the 486 windows of route-6's GDS
+  (the run's own and seed 2; route-4 was also clean on seeds 2 and 3); the
+  18 rules that stock blocks break are not judged.
+- `make signoff` from the release commit itself was not run again; route-6
+  ran from 8c4967c, and the later commits change no input of the build.
 
 ## Using the repository
 
