@@ -10,9 +10,11 @@ CTS_BUFFERS := BUFx4f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL
 CTS_ROOT_BUFFER := BUFx12f_ASAP7_75t_SL
 CTS_GATE_SINKS := 16
 CTS_GATE_CELL := ICGx4_ASAP7_75t_SL
-CTS_BALANCE_BUFFER := BUFx4f_ASAP7_75t_SL
+# Balancing chains of the smallest buffer, up to 30 ps short of the latest arrival: each chain buffer toggles at every
+# clock edge, and BUFx2 draws about half the internal power of BUFx4f with half its input capacitance
+CTS_BALANCE_BUFFER := BUFx2_ASAP7_75t_SL
 CTS_BALANCE_STEP_PS := 14
-CTS_BALANCE_WINDOW_PS := 10
+CTS_BALANCE_WINDOW_PS := 30
 BACKEND_HOLD_MARGIN_PS := 10
 CTS_GATED_TREES := 0
 CTS_GATE_SPAN_UM := 20
@@ -27,6 +29,15 @@ CTS_INPUT_REACH_UM := 40
 # Tree groups whose centre lies on a macro are split at the macro
 CTS_TREE_AVOID_MACROS := 1
 CTS_ARGS :=
+# Leaf-level tree buffers and macro clock buffers sized to their loads, smallest first, for this slew at the slow
+# corner on placement estimates, and balancing chain buffers among CTS_BALANCE_SIZES the same way (0: every tree
+# buffer stays CTS_TREE_BUFFER)
+CTS_SIZE_SLEW_PS := 45
+# The same for the tree's upper levels and repeaters, which every sink's path crosses (0: they stay CTS_TREE_BUFFER)
+CTS_SIZE_UPPER_SLEW_PS := 30
+CTS_TREE_SIZES := BUFx4f_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL
+CTS_BALANCE_SIZES := BUFx2_ASAP7_75t_SL BUFx4f_ASAP7_75t_SL
+export CTS_SIZE_SLEW_PS CTS_SIZE_UPPER_SLEW_PS CTS_TREE_SIZES CTS_BALANCE_SIZES
 export CTS_GATED_TREES CTS_GATE_SPAN_UM CTS_OWN_TREE CTS_TREE_BUFFER CTS_TREE_FANOUT CTS_ARGS CTS_REPEATER_REACH_UM CTS_INPUT_REACH_UM
 export CTS_TREE_AVOID_MACROS
 export CTS_TRUNK_BUFFER CTS_TRUNK_SPACING_UM CTS_BUFFERS CTS_ROOT_BUFFER CTS_GATE_SINKS CTS_GATE_CELL
@@ -63,7 +74,8 @@ cts: $(FLOW_OUT)/6_cts.odb
 $(FLOW_OUT)/6_cts.inputs: $(PLACED) flow/setup.tcl flow/cts.tcl flow/clock_trunk.tcl flow/fanout_tree.tcl flow/scan_order.tcl flow/backend_common.tcl flow/strap_clearance.tcl \
     $(FLOW_SDC) FORCE
 	$(call record,$(filter-out FORCE,$^),$(SS_LIBS) $(FF_LIBS) $(CTS_TRUNK_BUFFER) $(CTS_TRUNK_SPACING_UM) $(CTS_BUFFERS) \
-	    $(CTS_ROOT_BUFFER) $(CTS_GATE_SINKS) $(CTS_GATE_CELL) $(CTS_BALANCE_BUFFER) $(CTS_BALANCE_STEP_PS) $(CTS_BALANCE_WINDOW_PS) $(CTS_GATED_TREES) $(CTS_GATE_SPAN_UM) $(CTS_OWN_TREE) $(CTS_TREE_BUFFER) $(CTS_TREE_FANOUT) $(CTS_ARGS) $(TREE_BUFFER) $(TREE_FANOUT) $(CTS_REPEATER_REACH_UM) $(CTS_INPUT_REACH_UM) $(CTS_TREE_AVOID_MACROS))
+	    $(CTS_ROOT_BUFFER) $(CTS_GATE_SINKS) $(CTS_GATE_CELL) $(CTS_BALANCE_BUFFER) $(CTS_BALANCE_STEP_PS) $(CTS_BALANCE_WINDOW_PS) $(CTS_GATED_TREES) $(CTS_GATE_SPAN_UM) $(CTS_OWN_TREE) $(CTS_TREE_BUFFER) $(CTS_TREE_FANOUT) $(CTS_ARGS) $(TREE_BUFFER) $(TREE_FANOUT) $(CTS_REPEATER_REACH_UM) $(CTS_INPUT_REACH_UM) $(CTS_TREE_AVOID_MACROS) \
+	    $(CTS_SIZE_SLEW_PS) $(CTS_SIZE_UPPER_SLEW_PS) $(CTS_TREE_SIZES) $(CTS_BALANCE_SIZES))
 $(FLOW_OUT)/6_cts.odb: $(FLOW_OUT)/6_cts.inputs
 	$(call run,6_cts,$(OPENROAD) flow/cts.tcl)
 

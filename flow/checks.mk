@@ -3,11 +3,15 @@
 CHECKS_OUT := build/checks
 DB ?= $(PLACED)
 NETLIST ?= $(CHECKS_OUT)/$(notdir $(basename $(DB))).v
-OWN_CHECKS := scan-shift reset-x clocks slvt utilization
+OWN_CHECKS := scan-shift reset-x clocks slvt utilization power
 
 # Clock wires are estimated on M6, the clock nets' lowest layer, as the clock tree stage does
 CLOCK_LAYER := M6
 SLVT_LIMIT_PCT := 28
+# Release 1.1's power targets at the peak workload, TT, final parasitics: the clock network 25% below release 1.0.1's
+# 10.38 mW, and the block's total no higher than 33.1 mW
+POWER_CLOCK_MW := 7.8
+POWER_TOTAL_MW := 33.1
 export CLOCK_LAYER SLVT_LIMIT_PCT
 
 .PHONY: own-netlist own-checks own-checks-bad $(foreach check,$(OWN_CHECKS),check-$(check) check-$(check)-bad)
@@ -48,6 +52,10 @@ check-utilization:
 	    CHECK_ODB=$(DB) $(OPENROAD) scripts/check_utilization.tcl | grep '^check_utilization: ' | sed 's/^check_utilization: \(PASS\|FAIL\) /check_utilization: not judged, /' || true; \
 	fi
 
+# Power by group from the sign-off run's report (sign-off measures it and judges no limit)
+check-power:
+	python3 scripts/check_power.py $(SIGNOFF_OUT)/report.json --clock-mw $(POWER_CLOCK_MW) --total-mw $(POWER_TOTAL_MW)
+
 # Each check must fail on a bad input.
 # Scan: a copy of the netlist in which the first scan flop's enable is tied low.
 check-scan-shift-bad:
@@ -82,6 +90,11 @@ check-slvt-bad:
 check-utilization-bad:
 	python3 scripts/expect_failure.py "FAIL utilization" -- \
 	    env CHECK_ODB=$(PLACED) FLOORPLAN_SETTINGS=tests/cases/floorplan_utilization_60.json $(OPENROAD) scripts/check_utilization.tcl
+
+# Power: release 1.0.1's figures (sign-off run signoff-6).
+check-power-bad:
+	python3 scripts/expect_failure.py "FAIL clock network power" -- \
+	    python3 scripts/check_power.py tests/cases/power_release_1_0_1.json --clock-mw $(POWER_CLOCK_MW) --total-mw $(POWER_TOTAL_MW)
 
 # Run every check, or every bad case, with a line for each and its log in build/checks/logs
 own-checks own-checks-bad: own-netlist

@@ -522,3 +522,89 @@ proc split_long_nets {net master_name reach prefix} {
     puts "clock_trunk: [$net getName] tree has $repeaters repeaters ($master_name) for loads beyond [microns $reach] um"
     return $repeaters
 }
+
+# Clock cells below a net, through buffers and clock gates, in order from the net down
+proc clock_network_cells {net} {
+    set cells {}
+    set work [list $net]
+    while {[llength $work]} {
+        set work [lassign $work net]
+        foreach iterm [$net getITerms] {
+            if {[[$iterm getMTerm] getIoType] ne "INPUT"} continue
+            set inst [$iterm getInst]
+            set master [[$inst getMaster] getName]
+            if {[string match ICG* $master]} {
+                if {[[$iterm getMTerm] getName] ne "CLK"} continue
+                set output [$inst findITerm GCLK]
+            } elseif {[regexp {^(BUF|HB)} $master]} {
+                set output [$inst findITerm Y]
+            } else {
+                continue
+            }
+            lappend cells $inst
+            if {[$output getNet] ne "NULL"} {
+                lappend work [$output getNet]
+            }
+        }
+    }
+    return $cells
+}
+
+# Worst slew at the slow corner (the flow's first) over a cell's output pin and the input pins that its output drives
+proc output_slew {inst} {
+    set output [$inst findITerm [expr {[string match ICG* [[$inst getMaster] getName]] ? "GCLK" : "Y"}]]
+    set worst [get_property [sta::find_pin [pin_name $output]] slew_max]
+    if {[$output getNet] ne "NULL"} {
+        foreach iterm [[$output getNet] getITerms] {
+            if {[[$iterm getMTerm] getIoType] ne "INPUT"} continue
+            set slew [get_property [sta::find_pin [pin_name $iterm]] slew_max]
+            if {$slew > $worst} {
+                set worst $slew
+            }
+        }
+    }
+    return $worst
+}
+
+# Size the clock cells below a net to their loads, for power: each cell whose name matches one of the patterns and
+# whose master is one of the masters (listed from the smallest) starts at the smallest, and each whose output net
+# then shows more than target slew (in the timer's unit, ps for this kit) at the slow corner moves one size up, until none does or each is at the
+# largest. A buffer's own power grows with its size and its input capacitance loads its driver: run route-6's
+# tree had BUFx16f at every level, 285 of them drawing 4.3 mW of its 10.4 mW clock network power at TT.
+# Returns the number of cells by master.
+proc size_clock_cells {net patterns masters target} {
+    set db [ord::get_db]
+    set cells {}
+    foreach inst [clock_network_cells $net] {
+        if {[lsearch -exact $masters [[$inst getMaster] getName]] < 0} continue
+        foreach pattern $patterns {
+            if {[string match $pattern [$inst getName]]} {
+                lappend cells $inst
+                break
+            }
+        }
+    }
+    set smallest [$db findMaster [lindex $masters 0]]
+    foreach inst $cells {
+        $inst swapMaster $smallest
+    }
+    for {set round 1} {$round <= [llength $masters]} {incr round} {
+        estimate_parasitics -placement
+        set raised 0
+        foreach inst $cells {
+            set index [lsearch -exact $masters [[$inst getMaster] getName]]
+            if {$index < [llength $masters] - 1 && [output_slew $inst] > $target} {
+                $inst swapMaster [$db findMaster [lindex $masters [expr {$index + 1}]]]
+                incr raised
+            }
+        }
+        puts "clock_trunk: sizing round $round, [llength $cells] cells, $raised moved one size up"
+        if {!$raised} break
+    }
+    set counts [dict create]
+    foreach inst $cells {
+        dict incr counts [[$inst getMaster] getName]
+    }
+    puts "clock_trunk: [$net getName] cells sized to $target ps of slew at the slow corner: $counts"
+    return $counts
+}

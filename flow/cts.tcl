@@ -116,8 +116,23 @@ split_long_nets $ring_port_net $::env(CTS_TREE_BUFFER) [dbu $::env(CTS_REPEATER_
 detailed_placement
 estimate_parasitics -placement
 
+# Size the core clock's tree buffers to their loads, for power (size_clock_cells in flow/clock_trunk.tcl), ahead of
+# balancing, which then sees their delays. The upper levels and repeaters, which every sink's path crosses, get the
+# tighter slew: sized to 45 ps with the rest, they put the latest arrival before balancing 30 ps later (run cts-8,
+# trial 1). On the release placement the leaf level's 247 BUFx16f drew 2.4 mW at TT; sized, 0.7 mW.
+if {$::env(CTS_SIZE_SLEW_PS) > 0} {
+    if {$::env(CTS_SIZE_UPPER_SLEW_PS) > 0} {
+        size_clock_cells $tap {core_clk_tree_* core_clk_repeater_*} $::env(CTS_TREE_SIZES) $::env(CTS_SIZE_UPPER_SLEW_PS)
+    }
+    size_clock_cells $tap {core_clk_tree_0_* core_clk_macro_*} $::env(CTS_TREE_SIZES) $::env(CTS_SIZE_SLEW_PS)
+    detailed_placement
+    estimate_parasitics -placement
+}
+
 # Delay the early branches of both trees to the latest one less a window, twice, since the first pass only estimates
-# each buffer's delay. The window keeps chains that come out long below the latest arrival (the insertion limit).
+# each buffer's delay. The window keeps chains that come out long below the latest arrival (the insertion limit), and
+# sets how many chain buffers the tree pays for at every clock edge: at 10 ps, 812 of them drew 2.6 mW in run
+# route-6; at 30 ps, 473 draw 0.9 mW (run cts-8).
 set step [expr {$::env(CTS_BALANCE_STEP_PS) * 1e-12}]
 set window [expr {$::env(CTS_BALANCE_WINDOW_PS) * 1e-12}]
 set ring_net [[$block findBTerm ring_clk] getNet]
@@ -128,6 +143,12 @@ foreach pass {a b} {
     set ring_latest [balance_tree $ring_net $::env(CTS_BALANCE_BUFFER) $step 0 ring_clk_balance_$pass $ring_latest]
     detailed_placement
     estimate_parasitics -placement
+    # A chain buffer whose load needs it moves up a size (none did on the release placement)
+    if {$::env(CTS_SIZE_SLEW_PS) > 0} {
+        size_clock_cells $tap [list core_clk_balance_${pass}_*] $::env(CTS_BALANCE_SIZES) $::env(CTS_SIZE_SLEW_PS)
+        detailed_placement
+        estimate_parasitics -placement
+    }
 }
 
 # Keep every buffer on a clock net above the leaves where its pins lie clear of the M6 and M7 straps, so that the
