@@ -35,7 +35,11 @@ CTS_ARGS :=
 CTS_SIZE_SLEW_PS := 45
 # The same for the tree's upper levels and repeaters, which every sink's path crosses (0: they stay CTS_TREE_BUFFER)
 CTS_SIZE_UPPER_SLEW_PS := 30
-CTS_TREE_SIZES := BUFx4f_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL
+# BUFx24 serves only where a BUFx16f misses its slew: it has the same input capacitance, and it took the worst tree
+# buffer input from 59.2 to 55.4 ps and the skew from 52.2 to 41.2 ps at SS on placement estimates (run cts-8,
+# trials 12 and 13)
+CTS_TREE_SIZES := BUFx4f_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL \
+    BUFx24_ASAP7_75t_SL
 CTS_BALANCE_SIZES := BUFx2_ASAP7_75t_SL BUFx4f_ASAP7_75t_SL
 export CTS_SIZE_SLEW_PS CTS_SIZE_UPPER_SLEW_PS CTS_TREE_SIZES CTS_BALANCE_SIZES
 export CTS_GATED_TREES CTS_GATE_SPAN_UM CTS_OWN_TREE CTS_TREE_BUFFER CTS_TREE_FANOUT CTS_ARGS CTS_REPEATER_REACH_UM CTS_INPUT_REACH_UM
