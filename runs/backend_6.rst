@@ -398,4 +398,88 @@ cts-8.
      - global route 234.9 to 320.7; TT 183.9 to 245.2
      - 51.5 (TT 36.3)
      - 59.7 at SS, 53.2 at TT (``core_clk_tree_1_12/A``)
-     - chosen
+     - taken on to trial 13
+   * - 13
+     - 12, with BUFx24 as the largest tree size (29 of the upper levels' cells took it)
+     - 7.51 (global route 7.55)
+     - 323.0
+     - 249.1 to 321.4 (global route 247.9 to 320.7; TT 192.9 to 250.8)
+     - 41.2 (global route 42.1, TT 35.3)
+     - 55.4 (global route 58.5 at SS, 53.9 at TT, ``core_clk_tree_1_12/A``)
+     - chosen for release 1.1
+
+At global route, trial 13 against route-6's flow on the same placement (power
+at TT on the global route stage's parasitics, signoff-6's activity):
+
+.. list-table::
+   :header-rows: 1
+
+   * - part (mW)
+     - route-6's flow
+     - trial 13
+   * - trunk
+     - 0.053
+     - 0.052
+   * - tree levels 2, 1 and 0
+     - 0.112, 0.667, 3.669
+     - 0.135, 0.658, 2.239
+   * - repeaters and macro clock buffers
+     - 0.190, 0.119
+     - 0.101, 0.060
+   * - balancing chains
+     - 2.675 (812 cells)
+     - 0.946 (472 cells)
+   * - clock gates, internal and leakage
+     - 1.450
+     - 1.589
+   * - gated and ungated leaf nets
+     - 1.555, 0.185
+     - 1.555, 0.196
+   * - ring clock
+     - 0.016
+     - 0.015
+   * - **clock network**
+     - **10.691**
+     - **7.546** (-29.4%)
+   * - sequential, combinational
+     - 5.879, 3.886
+     - 5.879, 3.888
+
+Hold repair at global route inserted 1,414 buffers (route-6's flow on the same
+placement: 1,458). Setup before that repair was -45.3 ps at SS (-66.1 ps), and
+0 after it in both.
+
+What was kept, and why:
+
+- **Tree buffers sized to their loads** (``size_clock_cells`` in
+  ``flow/clock_trunk.tcl``): the leaf level and the macro clock buffers for
+  45 ps of slew at SS on placement estimates, the upper levels and repeaters
+  for 30 ps, from BUFx4f up through BUFx6f, BUFx8, BUFx12f and BUFx16f to
+  BUFx24. Saves 1.56 mW at global route: a buffer's internal energy grows with
+  its size, and a smaller buffer's input loads its driver less. The upper
+  levels keep the tighter slew because every sink's path crosses them: sized
+  for 45 ps they put the latest arrival 30 ps later (trial 1). BUFx24, with
+  the input capacitance of BUFx16f, serves only where a BUFx16f misses 30 ps;
+  it took the skew from 51.5 to 42.1 ps at global route (trials 12, 13).
+- **Balancing chains of BUFx2, up to 30 ps short of the latest arrival**
+  (``CTS_BALANCE_BUFFER``, ``CTS_BALANCE_WINDOW_PS``): saves 1.73 mW. BUFx2
+  draws about half the internal energy of BUFx4f per edge with half its input
+  capacitance, and the wider window leaves the sinks within 30 ps of the
+  latest without a chain (472 chain cells against 812). The cost is skew:
+  42.1 ps at SS at global route against 29.0 ps, within the 80 ps limit.
+- The clock gates' own power rose by 0.14 mW: their clock pins see the slower
+  slew of the smaller leaf-level buffers.
+
+What was not kept:
+
+- Clock gate cells sized to their groups (ICGx1 to ICGx4, trial 1): 0.06 mW
+  at the clock tree stage, for more delay at every gated sink.
+- Larger gate groups (trials 3 and 8): an ICGx4 cannot drive 20 or 32
+  registers within the slew limit or the insertion limit, and the kit's larger
+  gates (the DC variants) have a clock pin of 6.4 fF against 2.35 fF.
+- Gated trees below the rarely enabled gates (trials 10 and 11): they moved
+  the trunk's tap with the sinks' centre and made a longer path than the
+  balancing could absorb; not pursued further in this release.
+- A first balancing pass rounding down (trial 9).
+- No enable was changed: the split gives no gate that holds its registers
+  while enabled, so the RTL, its proof and the locked testbench are unchanged.
