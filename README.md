@@ -17,10 +17,10 @@ Release 1.1 is to cut the clock network's power at the peak workload by at
 least 25% (at most 7.8 mW against release 1.0.1's 10.38 mW at TT with the
 final parasitics, the block's total at most 33.1 mW) with every other target
 still met. The split of release 1.0.1's clock power and the trials are in
-[runs/backend_6.rst](runs/backend_6.rst). Commit cf14554 sizes the clock
+[runs/backend_6.rst](runs/backend_6.rst). Commit 3a8b29d sizes the clock
 tree's buffers to their loads and balances with BUFx2 chains up to 30 ps
 short of the latest arrival; on the release placement its global route
-estimate is 7.43 mW against 10.69 mW for route-6's flow (run cts-8, trial 12).
+estimate is 7.55 mW against 10.69 mW for route-6's flow (run cts-8, trial 13).
 Its release run from a clean checkout has not ended, so release 1.1 is not
 signed off, and the figures below are release 1.0.1's. The power check
 (`check-power`, among the own checks of `make signoff`) holds the two power
