@@ -306,3 +306,14 @@ taps and fill. A record of each run is in the file named in the last column.
      - 99,715
      - 267 x 178
      - ``backend_5.rst``
+   * - cts-8
+     - route-6's placement, flow of 3a8b29d and trials 1 to 13 before it
+     - clock tree and global route trials for clock power: tree buffers sized to their loads, BUFx2 balancing chains, 30 ps balancing window
+     - met (global route)
+     - 0
+     - met (global route)
+     - 0
+     - not run
+     -
+     - 267 x 178
+     - ``backend_6.rst``
