@@ -217,6 +217,7 @@ Other targets:
 | `make` | everything to the hand-off views in `build/handoff/` |
 | `make signoff` | the hand-off views, then the whole sign-off and the project's own checks |
 | `make docs DOCS_RUN=... DOCS_BUILD=...` | the IR drop report, the integration figures and the timing model comparison, from a sign-off run and its build |
+| `make clock-power POWER_ODB=... POWER_SPEF=... POWER_REPORT=...` | power by group and the clock network by part and by clock gate, at TT with a sign-off run's activity (`scripts/clock_power.tcl`; an empty `POWER_SPEF` estimates from placement) |
 
 A full `make signoff` from a clean checkout took 164 minutes in run route-6:
 the flow's stages 121 minutes (detailed routing 37 minutes on 10 threads,
