@@ -317,3 +317,25 @@ taps and fill. A record of each run is in the file named in the last column.
      -
      - 267 x 178
      - ``backend_6.rst``
+   * - route-7
+     - 3a8b29d from a clean checkout
+     - synthesis to GDS and hand-off views, release 1.1 (clock network 7.28 mW)
+     - +12.5 (extracted, after ECO)
+     - 0
+     - +8.3 (extracted, after ECO)
+     - 0
+     - 0 at detailed route and after each ECO
+     - 99,394
+     - 267 x 178
+     - ``backend_6.rst``
+   * - signoff-7
+     - route-7's final database
+     - full sign-off, every mode and corner, SIGNOFF PASS; own checks pass
+     - +12.5
+     - 0
+     - +8.3
+     - 0
+     - 0
+     - 99,394
+     - 267 x 178
+     - ``backend_6.rst``

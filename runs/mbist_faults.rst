@@ -86,12 +86,12 @@ Gate-level run
 --------------
 
 Sign-off's gate simulation ran ``test=mbist`` on the final netlist of the
-release build route-6 (commit 8c4967c) in run signoff-6, from three random
+release build route-7 (commit 3a8b29d) in run signoff-7, from three random
 start states and from all ones, and every run passed (``gatesim``, item
 ``final/test=mbist``: "passes from seed1, seed2, seed3, ones"). It did the
-same on the final netlists of route-4 in run signoff-4 and of route-3 in run
-signoff-3. The run from seed 1 of signoff-6 printed the same lines as that
-of signoff-4::
+same on the final netlists of route-6 in run signoff-6, of route-4 in run
+signoff-4 and of route-3 in run signoff-3. The run from seed 1 of signoff-7
+printed the same lines as that of signoff-4::
 
     loaded 28 CUs of set mixed
     run mbist on set mixed, core period 1.111 ns
