@@ -339,3 +339,14 @@ taps and fill. A record of each run is in the file named in the last column.
      - 99,394
      - 267 x 178
      - ``backend_6.rst``
+   * - release-7
+     - route-7's final database
+     - full sign-off with the release bars, SIGNOFF PASS
+     - +12.5
+     - 0
+     - +8.3
+     - 0
+     - 0
+     - 99,394
+     - 267 x 178
+     - ``backend_6.rst``

@@ -483,3 +483,172 @@ What was not kept:
 - A first balancing pass rounding down (trial 9).
 - No enable was changed: the split gives no gate that holds its registers
   while enabled, so the RTL, its proof and the locked testbench are unchanged.
+
+3. Release run route-7
+----------------------
+
+``make signoff SIGNOFF_ARGS=--record SIGNOFF_JOBS=10`` from a clean clone of
+commit 3a8b29d with an empty build folder, 12:18 to 15:06 (168 minutes): the
+flow's stages took 129 minutes (detailed routing 38 minutes on 10 threads,
+the two ECO routes 21 and 20 minutes), sign-off (run signoff-7) about 30
+minutes and the own checks with their bad inputs about 9 minutes; make
+printed no error. Synthesis and placement came out
+the same as route-6's (``5_2_place.odb`` equal byte for byte), and the clock
+tree stage the same as trial 13. Sign-off ended ``SIGNOFF PASS`` (29 checks
+passed, 5 not applicable), the six own checks passed (the new power check
+among them), and each own check failed on its bad input.
+
+The clock network by part on route-7's final database, with signoff-7's TT
+parasitics and signoff-7's activity (``make clock-power``; the script's
+clock group, 7.286 mW, is within 0.01 mW of signoff-7's 7.281 mW):
+
+.. list-table::
+   :header-rows: 1
+
+   * - part (mW)
+     - route-6 (signoff-6)
+     - route-7 (signoff-7)
+   * - trunk
+     - 0.048
+     - 0.048
+   * - tree level 2
+     - 0.105
+     - 0.127
+   * - tree level 1
+     - 0.626
+     - 0.617
+   * - tree level 0
+     - 3.558
+     - 2.150
+   * - repeaters
+     - 0.179
+     - 0.091
+   * - macro clock buffers
+     - 0.119
+     - 0.060
+   * - balancing chains
+     - 2.618 (812 cells)
+     - 0.922 (472 cells)
+   * - clock gates, internal and leakage
+     - 1.438
+     - 1.570
+   * - gated leaf nets
+     - 1.495
+     - 1.495
+   * - ungated leaf nets
+     - 0.181
+     - 0.192
+   * - ring clock
+     - 0.016
+     - 0.014
+   * - **clock network**
+     - **10.383**
+     - **7.286**
+   * - register clock pins' internal power (sequential group)
+     - 5.335
+     - 5.335
+
+Before and after, every figure that the release must hold (route-6 and
+signoff-6 against route-7 and signoff-7; clock script figures from the own
+check on each final database):
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - target
+     - route-6
+     - route-7
+   * - clock network power, peak workload, TT, final parasitics
+     - at most 7.8 mW
+     - 10.38 mW
+     - 7.28 mW (-29.8%)
+   * - sequential, combinational, macro power
+     - not paid back
+     - 5.86, 3.82, 15.63 mW
+     - 5.86, 3.82, 15.63 mW
+   * - total power
+     - at most 33.1 mW
+     - 35.69 mW
+     - 32.59 mW
+   * - setup at SS (func, mbist; scan_shift)
+     - at least +10 ps
+     - +16.7; +542.6 ps
+     - +12.5; +549.0 ps
+   * - setup at TT (func, mbist, scan_shift)
+     - at least 0
+     - +180.4, +280.1, +667.0 ps
+     - +172.6, +294.4, +673.2 ps
+   * - setup at FF (func, mbist, scan_shift)
+     - at least 0
+     - +243.7, +415.3, +736.7 ps
+     - +236.4, +417.4, +743.3 ps
+   * - hold at SS, TT, FF (every mode)
+     - at least 0, 0, +2 ps
+     - +22.0, +12.1, +2.1 ps
+     - +13.1, +12.3, +8.3 ps
+   * - core clock insertion at SS
+     - at most 350 ps, 15 ps of margin
+     - 237.7 to 299.4 ps
+     - 231.1 to 301.2 ps (48.8 ps under)
+   * - register skew, SS and FF
+     - at most 80 ps
+     - 30.9, 25.6 ps
+     - 41.1, 30.8 ps
+   * - port registers from the mean, SS and FF
+     - within 50 ps
+     - 11.0, 9.5 ps
+     - 12.7, 9.5 ps (sign-off: 12.4 ps at SS)
+   * - worst tree pin slew at SS, TT, FF, every mode
+     - at most 60 ps
+     - 53.4, 40.6 ps (a register clock pin); 0 pins over
+     - 54.1, 49.5, 48.6 ps (``core_clk_tree_1_12/A``); 0 of 16,308 pins over
+   * - slew and capacitance limits
+     - no violation
+     - 0 (worst 312.1 ps)
+     - 0 (worst 310.8 ps at FF)
+   * - static IR drop (VSS; VDD)
+     - 2.4%
+     - 1.51% (10.6 mV); 6.14 mV
+     - 1.12% (7.82 mV); 4.52 mV
+   * - DRC, LVS
+     - clean
+     - 0 markers in judged rules; 0 opens, 0 shorts
+     - 0 markers in judged rules (66,584 in the 18 unjudged stock rules); 0 opens, 0 shorts
+   * - outline; utilization placed (routed)
+     - unchanged
+     - 267 x 178 um; 51.95% (53.5%)
+     - 267 x 178 um; 51.95% (53.25%)
+   * - SLVT share
+     - at most 28%
+     - 12.9%
+     - 12.6%
+   * - 32x32 and 16x16 intervals
+     - unchanged
+     - 1,885 and 519 cycles
+     - 1,885 and 519 cycles
+   * - hold buffers (placement, global route, ECO rounds)
+     - accounted for
+     - 1,809 (277, 1,458, 73, 1)
+     - 1,809 (277, 1,414, 111, 7)
+   * - scan chains
+     - accounted for
+     - 16 chains, 14,211 flops
+     - 16 chains, 14,211 flops (scan shift passes)
+   * - standard cells (final)
+     -
+     - 99,715
+     - 99,394
+
+Hold buffers did not rise: the larger skew at SS (41.1 against 30.9 ps)
+falls on paths that had slack, and the repair at global route inserted 44
+fewer buffers, the ECO rounds 44 more, for the same total. Setup at SS lost
+4.2 ps; the worst path is now in the mapper (``runs/paths_signoff7.rst``:
+40.9 ps of the tree's spread against it and a 1,002.6 ps data path, where
+signoff-6's worst path had 46.5 ps and 1,013.5 ps; the capture register's
+setup time of 35.7 ps, against 23.4 ps, and a reconvergence credit of 13.7
+ps, against 22.1 ps, make up the rest). Hold at FF gained
+6.2 ps.
+
+Run release-7: ``signoff run signoff/plt_search.toml --release`` on the same
+build ended ``SIGNOFF PASS`` with 30 checks passed and none pending.
