@@ -47,11 +47,13 @@ its clock gate enables are unchanged. The power targets are held by the own
 check `check-power` against the sign-off run's report; sign-off itself
 judges no power limit.
 
-Release 1.1 is the commit that adds this section; its build is that of
-3a8b29d, from which route-7 ran, and the commits after 3a8b29d change
-documents and run records only. It is rebuilt by
+Release 1.1 is commit 6d3df63. It is rebuilt by
 
-    git checkout 3a8b29d && make signoff
+    git checkout 6d3df63 && make signoff
+
+Its build is that of 3a8b29d, from which route-7 ran: the commits after
+3a8b29d change documents and run records only. Later commits add records
+only.
 
 Release 1.0.1 (commit ed641e1, build of 8c4967c, run route-6) is rebuilt by
 
