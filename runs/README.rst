@@ -350,3 +350,14 @@ taps and fill. A record of each run is in the file named in the last column.
      - 99,394
      - 267 x 178
      - ``backend_6.rst``
+   * - drc-7
+     - route-7's GDS
+     - sign-off's DRC on a second draw of 98 windows (seed 2), passes
+     -
+     -
+     -
+     -
+     - 0
+     -
+     - 267 x 178
+     - ``backend_6.rst``

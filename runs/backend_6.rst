@@ -651,4 +651,7 @@ ps, against 22.1 ps, make up the rest). Hold at FF gained
 6.2 ps.
 
 Run release-7: ``signoff run signoff/plt_search.toml --release`` on the same
-build ended ``SIGNOFF PASS`` with 30 checks passed and none pending.
+build ended ``SIGNOFF PASS`` with 30 checks passed and none pending. Run
+drc-7: ``signoff run signoff/plt_search.toml --only drc --seed 2`` on the
+same GDS drew another 98 windows; ``drc`` passed (0 markers in the judged
+rules, 67,645 in the 18 unjudged stock rules).

@@ -94,7 +94,7 @@ brackets where they differ. The records are
 | utilization | 52% | 51.95% placed (own check), 53.25% routed [53.5%] | route-7, signoff-7 |
 | outline | 3:2, long side east-west, 47,526 um2 | 267 x 178 um, 47,526 um2 (goal met) | signoff-7 |
 | signal layers | M1 to M7 | M2 to M7; clock nets above the leaves on M6 and M7; M8 and M9 power only | route-7 |
-| DRC | no violation | 0 markers of the 258 judged rules in the 98 of 486 windows that the deck ran on; 66,584 markers in 18 rules that stock blocks break too are not judged; macros are taken as their LEF pins | signoff-7 |
+| DRC | no violation | 0 markers of the 258 judged rules in the 98 of 486 windows that the deck ran on, and on a second draw of 98 windows (seed 2, run drc-7); 66,584 markers in 18 rules that stock blocks break too are not judged; macros are taken as their LEF pins | signoff-7, drc-7 seed 2 |
 | LVS | no mismatch | 0 opens, 0 shorts | signoff-7 |
 | static IR drop | 2.4% at the workload's power | 1.12% (VSS 7.82 mV; VDD 4.52 mV) [1.51%], fed at the 24 bumps; 9.78 mV (VSS) and 5.65 mV (VDD) at 1.25 times the power, against 21 mV | signoff-7 |
 | power at 900 MHz, peak workload | release 1.1: at most 33.1 mW | 32.59 mW (15.63 mW macros, 7.28 mW clock), activity from 24,641 to 35,110 ns of the 32x32 workload run; macro power is the stated estimate [35.69 mW] | signoff-7 |
@@ -182,9 +182,9 @@ Open:
   leaf level's 1.49 mW of switching power. Larger groups need a stronger
   gate than ICGx4 (trials 3 and 8), and gated trees below the rarely enabled
   gates were tried once and not pursued (trials 10 and 11).
-- The DRC deck judged the 98 of the 486 windows of route-7's GDS that it
-  draws; route-6 was also clean on a second draw (seed 2). The 18 rules that
-  stock blocks break are not judged.
+- The DRC deck judged two draws of 98 of the 486 windows of route-7's GDS
+  (the run's own and seed 2, run drc-7, 67,645 markers in the unjudged stock
+  rules); the 18 rules that stock blocks break are not judged.
 - `make signoff` from the release commit itself was not run again; route-7
   ran from 3a8b29d, and the later commits change no input of the build.
 
