@@ -74,12 +74,41 @@ TREE_FANOUT := 24
 FLOW_SDC := constraints/func.sdc constraints/ports.sdc constraints/common.sdc
 export TAP_CELL SCAN_CELL SCAN_OUT_GATE HOLD_MARGIN_PS PLACE_DENSITY GPL_TIMING_DRIVEN TREE_BUFFER TREE_FANOUT FLOW_SDC
 
+# Spare cells: clusters of the most used cells and the design's flop on a grid, at half the pitch in the regions of
+# the units' control registers, off macros and off the most crowded tenth of the tiles
+SPARE_MIX := SDFHx1_ASAP7_75t_L 2 NAND2x1_ASAP7_75t_L 2 NOR2x1_ASAP7_75t_L 2 INVx1_ASAP7_75t_L 2 AO21x1_ASAP7_75t_L 1 \
+    OA21x2_ASAP7_75t_L 1 AND2x2_ASAP7_75t_L 1 XNOR2x2_ASAP7_75t_L 1 BUFx4f_ASAP7_75t_L 1
+SPARE_TIE := TIELOx1_ASAP7_75t_L
+SPARE_TIE_PORT := L
+SPARE_PITCH_UM := 30
+SPARE_DENSE_UNITS := u_regs u_ring_node u_schedule u_side u_traceback
+SPARE_CONTROL_BITS := 8
+SPARE_DENSE_MARGIN_UM := 10
+SPARE_TILE_UM := 10
+SPARE_CROWDED_PERCENTILE := 90
+export SPARE_MIX SPARE_TIE SPARE_TIE_PORT SPARE_PITCH_UM SPARE_DENSE_UNITS SPARE_CONTROL_BITS SPARE_DENSE_MARGIN_UM
+export SPARE_TILE_UM SPARE_CROWDED_PERCENTILE
+
 SIGNOFF_CONFIG := signoff/plt_search.toml
 OPENROAD := openroad -no_init -exit
 PLACED := $(FLOW_OUT)/5_2_place.odb
+SPARED := $(FLOW_OUT)/5_3_spares.odb
+
+# The base layout: the RTL of the functional change's base, rebuilt from the current RTL and the change, through
+# every stage. The release is made from the base's final database by a metal-only change.
+BASE_OUT := build/base
+BASE_DESIGN_JSON := $(BASE_OUT)/src/design.json
+ECO_CHANGE := eco/status_mixed.diff
+ECO_RUNS := +test=status_mixed
+.PHONY: base-sources
+base-sources:
+	python3 scripts/base_sources.py design.json $(ECO_CHANGE) eco/base_sources.sha256 $(BASE_OUT)/src \
+	    $(addprefix --drop-run=,$(ECO_RUNS))
+base-%: base-sources
+	$(MAKE) FLOW_OUT=$(BASE_OUT) DESIGN_JSON=$(BASE_DESIGN_JSON) $*
 
 # signoff runs the whole sign-off
-.PHONY: signoff picture all synth floorplan scan pdn global_place place views power-sources ci \
+.PHONY: signoff picture all synth floorplan scan pdn global_place place spares views power-sources ci \
     check-setup check-floorplan check-floorplan-bad check-setup-bad signoff-early ci-flow ci-function clean-flow FORCE
 
 # Everything from a clean checkout to the hand-off views
@@ -159,6 +188,14 @@ $(FLOW_OUT)/5_2_place.inputs: $(FLOW_OUT)/5_1_global_place.odb flow/setup.tcl fl
 	$(call record,$(filter-out FORCE,$^),$(SS_LIBS) $(FF_LIBS) $(HOLD_MARGIN_PS))
 $(PLACED): $(FLOW_OUT)/5_2_place.inputs
 	$(call run,5_2_place,$(OPENROAD) flow/place.tcl)
+
+# Stage 5_3: spare cells
+spares: $(SPARED)
+$(FLOW_OUT)/5_3_spares.inputs: $(PLACED) flow/setup.tcl flow/spares.tcl FORCE
+	$(call record,$(filter-out FORCE,$^),$(SPARE_MIX) $(SPARE_TIE) $(SPARE_TIE_PORT) $(SPARE_PITCH_UM) $(SPARE_DENSE_UNITS) \
+	    $(SPARE_CONTROL_BITS) $(SPARE_DENSE_MARGIN_UM) $(SPARE_TILE_UM) $(SPARE_CROWDED_PERCENTILE))
+$(SPARED): $(FLOW_OUT)/5_3_spares.inputs
+	$(call run,5_3_spares,$(OPENROAD) flow/spares.tcl)
 
 # Power sources in the sign-off configuration, from the die size
 power-sources:

@@ -121,8 +121,9 @@ address name            access content
 ======= =============== ====== ================================================
 0x00    ID              RO     0x504C5401
 0x01    CONFIG          RO     [5:0] ``MAP_WIDTH``
-0x02    STATUS          RO     [0] a CU is in flight, [1] ``mbist_mode``,
-                               [2] BIST done, [3] BIST failed
+0x02    STATUS          RO,    [0] a CU is in flight, [1] ``mbist_mode``,
+                        W1C    [2] BIST done, [3] BIST failed, [4] bin-cost
+                               table mixed (sticky, write 1 to clear)
 0x03    CU_COUNT        RO     result packets completed since reset, wraps
 0x04    BINCOST_ADDR    RW     [6:0] bin-cost table address
 0x05    BINCOST_DATA    RW     write: stores ``{32'b0, data}`` at BINCOST_ADDR,
@@ -147,6 +148,13 @@ register access waits until the table is free, so both complete. A CU whose
 costs are loaded while the table is being written takes each word as it is at
 the time of its read, so the order is free: load the table before you send the
 first CU, and again after BIST.
+
+STATUS bit 4 shows that this happened. It is set when a BINCOST_DATA write
+stores a word into the table while the side unit is loading a CU's context
+costs, from the load's first table read to its last. The bit stays set until a
+core reset, or until a ring write to STATUS with bit 4 set clears it. Bits 3:0
+of STATUS are read-only, and a write to STATUS answers status 0. The bit
+changes neither the order nor the time that any access takes.
 
 A ring write to BINCOST_ADDR followed by a BINCOST_DATA access acts on the new
 address, because requests are handled one at a time.

@@ -125,8 +125,11 @@ context syntax element                              condition
 The escape symbol has index ``P`` for the context choice. The bin-cost table
 (128 words) is addressed by ``q = prob[14:8]``, and its word holds the cost of
 a bin of value 1 in bits 15:0 and of value 0 in bits 31:16, in 1/256 bit. The
-table is loaded over the register ring. The lambda-weighted cost of a bin of
-value ``v`` in context ``i`` is::
+table is loaded over the register ring. A CU whose context costs are read
+while the ring writes the table prices with a mix of old and new words, and
+STATUS bit 4 records that such a write took place (interface specification,
+section Shared resources). The lambda-weighted cost of a bin of value ``v`` in
+context ``i`` is::
 
     L(i, v) = (lambda * cost_v(table[q_i])) >> 12
 

@@ -75,7 +75,7 @@ export HANDOFF KLAYOUT_LYT CELL_GDS RCX_RULES HANDOFF_SDC
 
 # Stage 6: clock trees, then repair with the trees' latencies
 cts: $(FLOW_OUT)/6_cts.odb
-$(FLOW_OUT)/6_cts.inputs: $(PLACED) flow/setup.tcl flow/cts.tcl flow/clock_trunk.tcl flow/fanout_tree.tcl flow/scan_order.tcl flow/backend_common.tcl flow/strap_clearance.tcl \
+$(FLOW_OUT)/6_cts.inputs: $(SPARED) flow/setup.tcl flow/cts.tcl flow/clock_trunk.tcl flow/fanout_tree.tcl flow/scan_order.tcl flow/backend_common.tcl flow/strap_clearance.tcl \
     $(FLOW_SDC) FORCE
 	$(call record,$(filter-out FORCE,$^),$(SS_LIBS) $(FF_LIBS) $(CTS_TRUNK_BUFFER) $(CTS_TRUNK_SPACING_UM) $(CTS_BUFFERS) \
 	    $(CTS_ROOT_BUFFER) $(CTS_GATE_SINKS) $(CTS_GATE_CELL) $(CTS_BALANCE_BUFFER) $(CTS_BALANCE_STEP_PS) $(CTS_BALANCE_WINDOW_PS) $(CTS_GATED_TREES) $(CTS_GATE_SPAN_UM) $(CTS_OWN_TREE) $(CTS_TREE_BUFFER) $(CTS_TREE_FANOUT) $(CTS_ARGS) $(TREE_BUFFER) $(TREE_FANOUT) $(CTS_REPEATER_REACH_UM) $(CTS_INPUT_REACH_UM) $(CTS_TREE_AVOID_MACROS) \

@@ -6,7 +6,7 @@ source flow/backend_common.tcl
 source flow/scan_order.tcl
 source flow/strap_clearance.tcl
 read_corners
-read_db [file join $out 5_2_place.odb]
+read_db [file join $out 5_3_spares.odb]
 set block [ord::get_db_block]
 read_constraints
 

@@ -25,6 +25,7 @@ module plt_regs #(
   input  logic [63:0] table_rdata,
   /* verilator lint_on UNUSEDSIGNAL */
   input  logic        table_grant,
+  input  logic        cost_loading,
   output logic        bist_start,
   input  logic        bist_done,
   input  logic        bist_fail,
@@ -61,6 +62,7 @@ module plt_regs #(
   logic        table_access;
   logic        active;
   logic        gated_clk;
+  logic        table_mixed;
 
   // Synchronize the ring request
   // Reset to 1, so that the core waits for a low request that has passed the synchronizer.
@@ -97,7 +99,7 @@ module plt_regs #(
     case (command_address)
       ID: read_value = ID_VALUE;
       CONFIG: read_value = {26'b0, 6'(MAP_WIDTH)};
-      STATUS: read_value = {28'b0, bist_fail, bist_done, mbist_mode, busy};
+      STATUS: read_value = {27'b0, table_mixed, bist_fail, bist_done, mbist_mode, busy};
       CU_COUNT: read_value = cu_count;
       BINCOST_ADDR: read_value = {25'b0, bincost_addr};
       BIST_STATUS: read_value = {18'b0, bist_fail_mask, bist_fail, bist_done};
@@ -177,6 +179,18 @@ module plt_regs #(
       bincost_addr <= command_data[6:0];
     end else if (table_access && table_we) begin
       bincost_addr <= bincost_addr + 7'd1;
+    end
+  end
+
+  // STATUS bit 4: a table write stored while the side unit loads a CU's context costs, sticky until a
+  // ring write to STATUS with bit 4 set or a core reset
+  always_ff @(posedge gated_clk) begin
+    if (rst) begin
+      table_mixed <= 1'b0;
+    end else if (table_access && table_we && cost_loading) begin
+      table_mixed <= 1'b1;
+    end else if (state == EXECUTE && command_write && command_address == STATUS && command_data[4]) begin
+      table_mixed <= 1'b0;
     end
   end
 

@@ -140,6 +140,7 @@ module plt_search #(
   logic         side_table_ce;
   logic [6:0]   side_table_addr;
   logic         side_table_busy;
+  logic         side_cost_loading;
   logic         mapper_smp_ce;
   logic [7:0]   mapper_smp_addr;
   logic [127:0] mapper_smp_rdata;
@@ -392,6 +393,7 @@ module plt_search #(
     .table_addr             (side_table_addr),
     .table_rdata            (bincost_rdata),
     .table_busy             (side_table_busy),
+    .cost_loading           (side_cost_loading),
     .record_write_half      (record_write_half),
     .palette_write_enable   (palette_write_enable),
     .palette_write_address  (palette_write_address),
@@ -907,6 +909,7 @@ module plt_search #(
     .table_wdata     (regs_table_wdata),
     .table_rdata     (bincost_rdata),
     .table_grant     (regs_table_grant),
+    .cost_loading    (side_cost_loading),
     .bist_start      (bist_start),
     .bist_done       (bist_done),
     .bist_fail       (bist_fail),

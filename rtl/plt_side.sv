@@ -27,6 +27,7 @@ module plt_side (
   output logic [6:0]      table_addr,
   input  logic [63:0]     table_rdata,
   output logic            table_busy,
+  output logic            cost_loading,
 
   input  logic            record_write_half,
   input  logic            palette_write_enable,
@@ -258,6 +259,8 @@ module plt_side (
   assign table_ce = cost_busy && !cost_step[0] && cost_step <= 4'd10;
   assign table_addr = probability[cost_step[3:1] > 3'd5 ? 3'd5 : cost_step[3:1]];
   assign table_busy = table_ce;
+  // From the load's first table read (step 0) to its last (step 10)
+  assign cost_loading = cost_busy && cost_step <= 4'd10;
 
   always_ff @(posedge gated_clk) begin
     if (cost_busy && cost_step[0] && cost_step <= 4'd11) begin
