@@ -72,7 +72,8 @@
       "+test=reset_ring",
       "+test=reset_both",
       "+test=ring",
-      "+test=mbist"
+      "+test=mbist",
+      "+test=status_mixed"
     ]
   },
   "spec": "doc/spec.rst",

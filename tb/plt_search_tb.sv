@@ -18,6 +18,13 @@ module plt_search_tb;
   localparam int RESET_SYNC_RING_CYCLES = 4;
   localparam int RING_RESET_SETTLE_CYCLES = 2;
   localparam int COLLISION_DELAYS = 16;
+  // A write request that reaches the table in any of the ten cycles from a cost
+  // load's first read to the cycle before its last is stored between two reads.
+  // The ring crossing moves that window by up to a core cycle at either end.
+  localparam int MIXED_DELAYS = 28;
+  localparam int MIXED_WINDOW_MIN = 8;
+  localparam int MIXED_WINDOW_MAX = 12;
+  localparam int MIXED_MARGIN = 4;
   // March C- makes ten accesses to each word of a 256-word macro. The latency
   // was measured once on the RTL, from the ring edge that takes the last byte of
   // the BIST_CONTROL write to the first edge whose BIST_STATUS read reports the
@@ -38,6 +45,7 @@ module plt_search_tb;
   localparam logic [6:0] BIST_CONTROL = 7'h06;
   localparam logic [6:0] BIST_STATUS = 7'h07;
   localparam logic [31:0] ID_VALUE = 32'h504C5401;
+  localparam logic [31:0] TABLE_MIXED = 32'h10;
 
   // Ports
   logic         core_clk;
@@ -1198,6 +1206,170 @@ module plt_search_tb;
     expect_cu_count();
   endtask
 
+  // Time the probability word
+  realtime probability_time;
+  always @(posedge core_clk)
+    if (core_rst_n && side_valid && side_ready && side_word == SIDE_WORDS - 1)
+      probability_time <= $realtime;
+
+  // Release a held CU's probability words a number of core cycles after a table access offers its
+  // second-to-last byte. Offer a read's only byte a ring cycle late, so that both kinds count alike.
+  task automatic collide_table_access(input bit write, input int serial, input int delay,
+                                      output logic [31:0] status, output real offset);
+    int q;
+    int offers;
+    realtime released;
+    wait (side_word == SIDE_WORDS - 2 && side_serial == serial);
+    q = (5 * serial + 3) % 128;
+    ring_write(BINCOST_ADDR, q);
+
+    // Store or read the word that the table already holds, so that the CU's result is unchanged
+    offers = ring_offers;
+    fork
+      begin
+        if (write) begin
+          ring_write(BINCOST_DATA, bincost_mem[q]);
+        end else begin
+          ring_step();
+          expect_register(BINCOST_DATA, bincost_mem[q]);
+        end
+      end
+      begin
+        wait (ring_offers == offers + (write ? 4 : 0));
+        wait_core(delay);
+        released = $realtime;
+        side_release_serial = serial + 1;
+      end
+    join
+    wait (probability_time > released);
+    offset = (probability_time - ring_sent_time) / core_period_ns;
+
+    // Check bits 3:1 clear
+    ring_read(STATUS, status);
+    if ((status & ~(TABLE_MIXED | 32'h1)) !== 32'd0)
+      fail($sformatf("STATUS reads %08h after a BINCOST_DATA %s across CU %0d's cost load, expected bits 3:1 clear",
+                     status, write ? "write" : "read", serial));
+  endtask
+
+  task automatic run_status_mixed();
+    bit mixed [MIXED_DELAYS];
+    logic [31:0] data;
+    real offset;
+    int serial;
+    int first_hit;
+    int last_hit;
+    int hits;
+    int middle;
+
+    // Check the idle table load
+    expect_register(STATUS, 32'd0);
+    $display("STATUS reads 0 after 128 table writes with no CU in flight");
+
+    // Sweep writes over cost loads
+    side_hold_word = SIDE_WORDS - 2;
+    side_release_serial = 0;
+    start_traffic(0, 1 << 30);
+    serial = 0;
+    for (int delay = 0; delay < MIXED_DELAYS; delay++) begin
+      collide_table_access(1'b1, serial, delay, data, offset);
+      mixed[delay] = data[4];
+      $display("write, delay %0d: CU %0d's probability word at %0.1f cycles from the last request byte, STATUS %08h",
+               delay, serial, offset, data);
+      serial = serial + 1;
+
+      // Clear with bit 4 alone
+      if (data[4]) begin
+        ring_write(STATUS, TABLE_MIXED);
+        expect_register(STATUS, 32'd0, TABLE_MIXED);
+      end
+    end
+
+    // Expect one window of hits
+    first_hit = -1;
+    last_hit = -1;
+    hits = 0;
+    for (int delay = 0; delay < MIXED_DELAYS; delay++) begin
+      if (mixed[delay]) begin
+        if (first_hit < 0)
+          first_hit = delay;
+        last_hit = delay;
+        hits = hits + 1;
+      end
+    end
+    if (hits == 0)
+      fail("no BINCOST_DATA write across a CU's cost load set STATUS bit 4");
+    if (hits != last_hit - first_hit + 1)
+      fail($sformatf("STATUS bit 4 was set by %0d writes spread over delays %0d to %0d, expected one run",
+                     hits, first_hit, last_hit));
+    if (first_hit < MIXED_MARGIN || last_hit > MIXED_DELAYS - 1 - MIXED_MARGIN)
+      fail($sformatf("STATUS bit 4 was set from delay %0d to %0d, expected clear delays at both ends of 0 to %0d",
+                     first_hit, last_hit, MIXED_DELAYS - 1));
+    if (hits < MIXED_WINDOW_MIN || hits > MIXED_WINDOW_MAX)
+      fail($sformatf("STATUS bit 4 was set by writes at %0d delays, expected %0d to %0d",
+                     hits, MIXED_WINDOW_MIN, MIXED_WINDOW_MAX));
+    $display("writes at delays %0d to %0d set STATUS bit 4, and writes before and after the cost load left it clear",
+             first_hit, last_hit);
+
+    // Sweep reads over the window
+    for (int delay = first_hit; delay <= last_hit; delay++) begin
+      collide_table_access(1'b0, serial, delay, data, offset);
+      $display("read, delay %0d: CU %0d's probability word at %0.1f cycles from the last request byte, STATUS %08h",
+               delay, serial, offset, data);
+      if (data[4])
+        fail($sformatf("a BINCOST_DATA read at delay %0d set STATUS bit 4", delay));
+      serial = serial + 1;
+    end
+    $display("reads across the cost load left STATUS bit 4 clear");
+
+    // Set the flag, then drain
+    middle = (first_hit + last_hit) / 2;
+    collide_table_access(1'b1, serial, middle, data, offset);
+    if (!data[4])
+      fail($sformatf("a write at delay %0d, inside the window, left STATUS bit 4 clear", middle));
+    side_hold_word = -1;
+    finish_traffic(1);
+    wait_core(200);
+    expect_register(STATUS, TABLE_MIXED);
+    $display("STATUS reads %08h with no CU in flight", TABLE_MIXED);
+
+    // Write zero to bit 4
+    ring_write(STATUS, ~TABLE_MIXED);
+    expect_register(STATUS, TABLE_MIXED);
+    ring_write(STATUS, 32'd0);
+    expect_register(STATUS, TABLE_MIXED);
+    $display("writes of STATUS with bit 4 clear answered status 0 and kept the flag");
+
+    // Clear by writing all ones
+    ring_write(STATUS, 32'hFFFFFFFF);
+    expect_register(STATUS, 32'd0);
+    $display("a write of all ones to STATUS answered status 0 and cleared the flag");
+
+    // Set the flag once more
+    serial = res_serial;
+    side_hold_word = SIDE_WORDS - 2;
+    side_release_serial = serial;
+    start_traffic(serial, serial + 1);
+    collide_table_access(1'b1, serial, middle, data, offset);
+    if (!data[4])
+      fail($sformatf("a write at delay %0d, inside the window, left STATUS bit 4 clear", middle));
+    side_hold_word = -1;
+    wait_results(serial + 1);
+    wait_core(200);
+    expect_register(STATUS, TABLE_MIXED);
+
+    // Keep the flag through a ring reset
+    ring_reset(RING_RESET_NS);
+    expect_register(STATUS, TABLE_MIXED);
+    $display("the flag stayed set through a ring reset");
+
+    // Clear by a core reset
+    core_reset(CORE_RESET_NS);
+    wait_core(INIT_CYCLES + 8);
+    expect_register(STATUS, 32'd0);
+    $display("a core reset cleared the flag");
+    expect_cu_count();
+  endtask
+
   // Sequence
   initial begin
     smp_valid = 1'b0;
@@ -1264,6 +1436,7 @@ module plt_search_tb;
       "workload", "cu16", "escape32", "mixed": set_name = test_name;
       "stalls", "reset_core", "ring", "mbist": set_name = "mixed";
       "reset_ring", "reset_both": set_name = "cu16";
+      "status_mixed": set_name = "cu16";
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     load_cases();
@@ -1287,6 +1460,7 @@ module plt_search_tb;
       "reset_both": run_reset_both();
       "ring": run_ring();
       "mbist": run_mbist();
+      "status_mixed": run_status_mixed();
       default: ;
     endcase
     finish_run();
