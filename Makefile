@@ -97,13 +97,14 @@ SPARED := $(FLOW_OUT)/5_3_spares.odb
 # The base layout: the RTL of the functional change's base, rebuilt from the current RTL and the change, through
 # every stage. The release is made from the base's final database by a metal-only change.
 BASE_OUT := build/base
+RELEASE_OUT := build/flow
 BASE_DESIGN_JSON := $(BASE_OUT)/src/design.json
 ECO_CHANGE := eco/status_mixed.diff
 ECO_RUNS := +test=status_mixed
 .PHONY: base-sources
 base-sources:
 	python3 scripts/base_sources.py design.json $(ECO_CHANGE) eco/base_sources.sha256 $(BASE_OUT)/src \
-	    $(addprefix --drop-run=,$(ECO_RUNS))
+	    $(addprefix --drop-run=,$(ECO_RUNS)) --config $(SIGNOFF_CONFIG) --base-out $(BASE_OUT)
 base-%: base-sources
 	$(MAKE) FLOW_OUT=$(BASE_OUT) DESIGN_JSON=$(BASE_DESIGN_JSON) $*
 
@@ -243,17 +244,38 @@ ci-flow:
 	    check-setup check-floorplan check-floorplan-bad check-setup-bad
 	$(MAKE) FLOW_OUT=$(CI_OUT) GPL_TIMING_DRIVEN=0 CHECK_ODB=$(CI_OUT)/5_1_global_place.odb signoff-early
 
-# Sign-off: the hand-off views, the sign-off command over every check, then the project's own checks on the final
-# database and netlist, and each own check on its bad input. Every part runs, and any failure fails the target.
+# Sign-off of the base, then of the release that the metal-only change makes from it. The base is built in its own
+# folder from its own sources and judged by its own configuration, both written by base-sources; then the hand-off
+# views of the release, the sign-off command over every check, the project's own checks on the final database and
+# netlist, each own check on its bad input, and the change's bench run on the base's RTL, where it must fail.
+# Every part runs, and any failure fails the target; the release cannot be built without the base's database.
 SIGNOFF_JOBS ?= 8
 SIGNOFF_ARGS ?=
-signoff: handoff
+BASE_CONFIG := $(BASE_OUT)/src/plt_search_base.toml
+BASE_SIGNOFF_OUT := build/signoff/plt_search_base
+BASE_MAKE = $(MAKE) --no-print-directory FLOW_OUT=$(BASE_OUT) DESIGN_JSON=$(BASE_DESIGN_JSON)
+signoff: base-sources
 	@status=0; \
 	python3 scripts/power_sources.py --check $(FLOORPLAN_SETTINGS) $(SIGNOFF_CONFIG) || status=1; \
+	$(BASE_MAKE) $(BASE_OUT)/9_final.gds || exit 1; \
+	signoff run $(BASE_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || status=1; \
+	$(BASE_MAKE) own-checks DB=$(BASE_OUT)/9_final.odb NETLIST=$(BASE_OUT)/9_final.v CHECKS_OUT=build/checks/base \
+	    SIGNOFF_OUT=$(BASE_SIGNOFF_OUT) || status=1; \
+	$(MAKE) --no-print-directory handoff || exit 1; \
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || status=1; \
-	$(MAKE) --no-print-directory own-checks DB=$(FLOW_OUT)/9_final.odb NETLIST=$(FLOW_OUT)/9_final.v || status=1; \
-	$(MAKE) --no-print-directory own-checks-bad DB=$(FLOW_OUT)/9_final.odb NETLIST=$(FLOW_OUT)/9_final.v || status=1; \
+	$(MAKE) --no-print-directory own-checks DB=$(FLOW_OUT)/9_final.odb NETLIST=$(FLOW_OUT)/9_final.v \
+	    UTILIZATION_ODB=$(BASE_OUT)/5_3_spares.odb || status=1; \
+	$(MAKE) --no-print-directory own-checks-bad DB=$(FLOW_OUT)/9_final.odb NETLIST=$(FLOW_OUT)/9_final.v \
+	    UTILIZATION_ODB=$(BASE_OUT)/5_3_spares.odb || status=1; \
+	$(MAKE) --no-print-directory check-change-test-bad || status=1; \
 	exit $$status
+
+# The functional change's bench run on the base's RTL: it must fail there, and that failure is the change's reason
+.PHONY: check-change-test-bad
+check-change-test-bad: base-sources
+	python3 scripts/expect_failure.py "BENCH FAIL $(patsubst +test=%,%,$(firstword $(ECO_RUNS)))" -- \
+	    signoff run $(BASE_CONFIG) -D base_design=$(BASE_OUT)/src/design_all_runs.json --only bench \
+	    --out build/checks/change_test_on_base
 
 # The committed picture of the routed block (doc/img/routed.png): the finish stage's picture, scaled
 picture: $(FLOW_OUT)/9_final.odb

@@ -96,6 +96,34 @@ $(FLOW_OUT)/7_2_route.inputs: $(FLOW_OUT)/7_1_global_route.odb flow/setup.tcl fl
 $(FLOW_OUT)/7_2_route.odb: $(FLOW_OUT)/7_2_route.inputs
 	$(call run,7_2_route,ROUTE_STAGE=detailed $(OPENROAD) flow/route.tcl)
 
+# Stage 8 of the release: the functional change in metal only, on the base's final database. The patch is the
+# changed registers' cones from the changed RTL's netlist, mapped onto the spare cells' masters
+# (scripts/eco_patch.py); flow/metal_eco.tcl puts it on the nearest free spares and routes the touched nets again.
+ifeq ($(FLOW_OUT),$(RELEASE_OUT))
+ECO_SPARE_FLOP := $(filter SDF%,$(SPARE_MIX))
+ECO_SPARE_LOGIC := $(filter-out SDF%,$(filter %_ASAP7_75t_L,$(SPARE_MIX)))
+ECO_MAP_LIBS := $(filter-out %_SEQ_LVT_SS_nldm_220123.lib,$(filter %_LVT_SS_nldm_211120.lib.gz %_LVT_SS_nldm_220122.lib.gz,$(SS_LIBS)))
+export ECO_SPARE_FLOP
+
+eco: $(FLOW_OUT)/8_4_eco.odb
+$(FLOW_OUT)/eco/patch.inputs: $(FLOW_OUT)/1_synth.v $(BASE_OUT)/1_synth.v scripts/eco_patch.py $(SS_LIBS) FORCE
+	$(call record,$(filter-out FORCE,$^),$(ECO_SPARE_LOGIC) $(ECO_MAP_LIBS))
+$(FLOW_OUT)/eco/patch.json: $(FLOW_OUT)/eco/patch.inputs
+	$(call run,8_0_eco_patch,python3 scripts/eco_patch.py --base $(BASE_OUT)/1_synth.v --new $(FLOW_OUT)/1_synth.v \
+	    --liberty $(SS_LIBS) --map-liberty $(ECO_MAP_LIBS) --spares $(ECO_SPARE_LOGIC) --out $(FLOW_OUT)/eco)
+$(FLOW_OUT)/8_4_eco.inputs: $(BASE_OUT)/9_final.odb $(FLOW_OUT)/eco/patch.json flow/setup.tcl flow/metal_eco.tcl \
+    flow/detail_route.tcl flow/backend_common.tcl $(FLOW_SDC) FORCE
+	$(call record,$(filter-out FORCE,$^),$(SS_LIBS) $(FF_LIBS) $(ECO_SPARE_FLOP) $(ROUTE_ADJUSTMENT))
+$(FLOW_OUT)/8_4_eco.odb: $(FLOW_OUT)/8_4_eco.inputs
+	$(call run,8_1_metal_eco,ECO_BASE_ODB=$(BASE_OUT)/9_final.odb ECO_PATCH=$(FLOW_OUT)/eco/patch.json \
+	    $(OPENROAD) flow/metal_eco.tcl)
+	$(MAKE) --no-print-directory eco-route ROUTE_INPUT=8_1_metal_eco.odb ROUTE_OUTPUT=8_4_eco.odb ECO_STEP=8_2_metal_eco_route
+
+# The base's databases, built in their own folder by a make of their own
+$(BASE_OUT)/9_final.odb $(BASE_OUT)/1_synth.v: FORCE
+	$(MAKE) --no-print-directory base-$@
+else
+
 # Stage 8: timing ECO on the routed database
 eco: $(FLOW_OUT)/8_4_eco.odb
 $(FLOW_OUT)/8_eco.inputs: $(FLOW_OUT)/7_2_route.odb flow/setup.tcl flow/eco.tcl flow/detail_route.tcl flow/extract.tcl flow/backend_common.tcl $(FLOW_SDC) FORCE
@@ -126,6 +154,8 @@ eco-route:
 ROUTE_FRESH ?= 0
 eco-route-session:
 	$(call run,$(ECO_STEP),ROUTE_FRESH=$(ROUTE_FRESH) ROUTE_INPUT=$(ROUTE_INPUT) ROUTE_OUTPUT=$(ROUTE_OUTPUT) $(OPENROAD) flow/detail_route.tcl)
+
+endif
 
 # Stage 9: final database, netlists, parasitics, abstract and picture
 final: $(FLOW_OUT)/9_final.odb

@@ -1,7 +1,8 @@
 # Own checks of what sign-off does not measure, on a built database (DB) and its netlist (NETLIST)
 
-CHECKS_OUT := build/checks
+CHECKS_OUT ?= build/checks
 DB ?= $(PLACED)
+UTILIZATION_ODB ?= $(SPARED)
 NETLIST ?= $(CHECKS_OUT)/$(notdir $(basename $(DB))).v
 OWN_CHECKS := scan-shift reset-x clocks slvt utilization power
 
@@ -47,8 +48,8 @@ check-slvt:
 # judged. The clock trees and the hold buffers add about four points after it; the checked database's figure is
 # printed as well, and a miss there does not fail the check.
 check-utilization:
-	CHECK_ODB=$(PLACED) $(OPENROAD) scripts/check_utilization.tcl | grep '^check_utilization: '
-	@if [ "$(DB)" != "$(PLACED)" ]; then \
+	CHECK_ODB=$(UTILIZATION_ODB) $(OPENROAD) scripts/check_utilization.tcl | grep '^check_utilization: '
+	@if [ "$(DB)" != "$(UTILIZATION_ODB)" ]; then \
 	    CHECK_ODB=$(DB) $(OPENROAD) scripts/check_utilization.tcl | grep '^check_utilization: ' | sed 's/^check_utilization: \(PASS\|FAIL\) /check_utilization: not judged, /' || true; \
 	fi
 
@@ -89,7 +90,7 @@ check-slvt-bad:
 # Utilization: a floorplan target that the placed design misses.
 check-utilization-bad:
 	python3 scripts/expect_failure.py "FAIL utilization" -- \
-	    env CHECK_ODB=$(PLACED) FLOORPLAN_SETTINGS=tests/cases/floorplan_utilization_60.json $(OPENROAD) scripts/check_utilization.tcl
+	    env CHECK_ODB=$(UTILIZATION_ODB) FLOORPLAN_SETTINGS=tests/cases/floorplan_utilization_60.json $(OPENROAD) scripts/check_utilization.tcl
 
 # Power: release 1.0.1's figures (sign-off run signoff-6).
 check-power-bad:
