@@ -53,6 +53,15 @@ dict for {master insts} $free {
     puts "metal_eco: [llength $insts] free spares of $master"
 }
 
+# Free the spares' tie nets for the edits, and keep them from repair again afterwards
+set tie_nets {}
+foreach net [$block getNets] {
+    if {[regexp {^spare_\d+_tie_net$} [$net getName]]} {
+        $net setDoNotTouch 0
+        lappend tie_nets $net
+    }
+}
+
 # Take the free spare of a master nearest to a point
 proc take_spare {master point} {
     upvar #0 free free
@@ -189,7 +198,7 @@ proc patch_net {signal} {
         return [dict get $sources $signal]
     }
     if {![dict exists $nets $signal]} {
-        dict set nets $signal [odb::dbNet_create $block "eco_[string map {_ {}} $signal]_[dict size $nets]"]
+        dict set nets $signal [odb::dbNet_create $block "eco_net[dict size $nets]"]
     }
     return [dict get $nets $signal]
 }
@@ -259,6 +268,10 @@ foreach change [dict get $patch changed] {
 }
 puts "metal_eco: [llength $used] spares used, $placed_cells patch cells, [dict size $touched] nets to route again"
 
+foreach net $tie_nets {
+    $net setDoNotTouch 1
+}
+
 # Record the spares used and the nets that each one now drives
 set record [open [file join $reports 8_metal_eco_spares.txt] w]
 puts $record "spare patch_cell master x_um y_um output_net"
@@ -289,3 +302,23 @@ foreach net [dict keys $touched] {
 global_route -end_incremental -congestion_report_file [file join $reports 8_metal_eco_congestion.rpt]
 check_placement -verbose
 write_db [file join $out 8_1_metal_eco.odb]
+
+# Estimate the changed registers' slack on the global routes
+estimate_parasitics -global_routing
+set endpoints {}
+foreach change [dict get $patch changed] {
+    set name [dict get $change register]
+    set register [expr {[dict get $change added] ? [dict get $spare_of $name] : [find_instance $name]}]
+    lappend endpoints [get_pins -of_objects [get_cells [$register getName]] -filter "name == D"]
+}
+foreach {side scene} {max ss min ff} {
+    set name [expr {$side eq "max" ? "setup" : "hold"}]
+    foreach pin $endpoints {
+        set path [lindex [find_timing_paths -path_delay $side -scenes $scene -to $pin] 0]
+        puts [format "metal_eco: %s slack at %s to %s %.1f ps" $name $scene [get_full_name $pin] \
+            [expr {[get_property $path slack] * 1e12}]]
+    }
+    report_checks -path_delay $side -scenes $scene -to $endpoints -group_path_count 2 -fields {fanout cap slew} \
+        -digits 1 > [file join $reports 8_metal_eco_$name.txt]
+}
+report_slack metal_eco

@@ -170,7 +170,7 @@ def main():
     for register in changed:
         net = resolve(cells[register][1]["CLK"], aliases)
         name, pin = drivers.get(net, (net, ""))
-        clocks[register] = {"net": net.strip(), "driver": name.strip(), "pin": pin}
+        clocks[register] = {"net": net.strip().lstrip("\\"), "driver": name.strip().lstrip("\\"), "pin": pin}
         print(f"eco_patch: {register.strip()} is clocked by {net.strip()} from {name.strip()}")
 
     # Write the cones as one module: anchors in, D pins out
