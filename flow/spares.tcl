@@ -272,17 +272,35 @@ foreach inst [$block getInsts] {
     set cell_area [expr {$cell_area + [$master getWidth] * [$master getHeight]}]
 }
 set spare_area [expr {[llength $points] * $cluster_area}]
-puts [format "spares: %d clusters, %d cells, %.1f um2, %.2f%% of %.1f um2 of standard cells" [llength $points] \
+set cell_area [expr {$cell_area - $spare_area}]
+puts [format "spares: %d clusters, %d cells, %.1f um2, %.2f%% of the other %.1f um2 of standard cells" [llength $points] \
     [llength $spares] [expr {$spare_area / double([dbu 1] * [dbu 1])}] [expr {100.0 * $spare_area / $cell_area}] \
     [expr {$cell_area / double([dbu 1] * [dbu 1])}]]
 
-# List each cluster and its point for the record
+# List the clusters, the dense regions, the crowded tiles and the macros for the record and its picture
 set handle [open [file join $reports 5_3_spares.txt] w]
-puts $handle "cluster x_um y_um kind"
+puts $handle [format "core %.2f %.2f %.2f %.2f" [microns [$core xMin]] [microns [$core yMin]] [microns [$core xMax]] \
+    [microns [$core yMax]]]
+foreach unit $::env(SPARE_DENSE_UNITS) region $regions {
+    puts $handle [format "region %s %.2f %.2f %.2f %.2f" $unit {*}[lmap value $region {microns $value}]]
+}
+foreach key [lsort [array names demand]] {
+    lassign [split $key ,] i j
+    set x [expr {[$core xMin] + $i * $tile}]
+    set y [expr {[$core yMin] + $j * $tile}]
+    if {$demand($key) > $crowded_limit && ![inside [expr {$x + $tile / 2}] [expr {$y + $tile / 2}] $macro_boxes]} {
+        puts $handle [format "crowded %.2f %.2f %.2f %.2f %.2f" [microns $x] [microns $y] [microns [expr {$x + $tile}]] \
+            [microns [expr {$y + $tile}]] $demand($key)]
+    }
+}
+foreach box $macro_boxes {
+    puts $handle [format "macro %.2f %.2f %.2f %.2f" [microns [expr {[lindex $box 0] + $halo}]] \
+        [microns [expr {[lindex $box 1] + $halo}]] [microns [expr {[lindex $box 2] - $halo}]] [microns [expr {[lindex $box 3] - $halo}]]]
+}
 set index 0
 foreach point $points {
     lassign $point x y kind
-    puts $handle [format "spare_%03d %.2f %.2f %s" $index [microns $x] [microns $y] $kind]
+    puts $handle [format "cluster spare_%03d %.2f %.2f %s" $index [microns $x] [microns $y] $kind]
     incr index
 }
 close $handle
