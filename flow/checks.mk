@@ -26,9 +26,11 @@ own-netlist:
 	    echo "own-netlist: $(NETLIST) is newer than $(DB)"; \
 	fi
 
-# Scan shift through every chain of the netlist
+# Scan shift through every chain of the netlist. The release's list names the registers of the metal-only change,
+# which sit on spare scan flops off the chains.
+UNSCANNED_LIST ?= $(if $(filter $(RELEASE_OUT),$(FLOW_OUT)),eco/unscanned_registers.txt,)
 check-scan-shift:
-	python3 scripts/scan_shift.py $(NETLIST) $(CHECKS_OUT)/scan_shift
+	python3 scripts/scan_shift.py $(NETLIST) $(CHECKS_OUT)/scan_shift $(UNSCANNED_LIST)
 
 # Four-state reset of the RTL and of the netlist
 check-reset-x:
@@ -65,7 +67,7 @@ check-scan-shift-bad:
 	    $(NETLIST) > $(CHECKS_OUT)/bad/scan_enable_low.v
 	test $$(grep -c "SE(1'b0)" $(CHECKS_OUT)/bad/scan_enable_low.v) -eq 1
 	python3 scripts/expect_failure.py "shifted wrongly" -- \
-	    python3 scripts/scan_shift.py $(CHECKS_OUT)/bad/scan_enable_low.v $(CHECKS_OUT)/scan_shift_bad
+	    python3 scripts/scan_shift.py $(CHECKS_OUT)/bad/scan_enable_low.v $(CHECKS_OUT)/scan_shift_bad $(UNSCANNED_LIST)
 
 # Reset: a reset synchronizer that never asserts.
 check-reset-x-bad:

@@ -12,7 +12,7 @@ import time
 
 from liberty_models import ModelError, write_models
 
-USAGE = "usage: scan_shift.py NETLIST WORK_DIR"
+USAGE = "usage: scan_shift.py NETLIST WORK_DIR [UNSCANNED_LIST]"
 
 SCAN_PREFIX = "SDFH"
 PASS_THROUGH = ("BUF", "HB", "INV")
@@ -75,7 +75,7 @@ def trace_chains(cells, chain_count, inputs_name, outputs_name):
     drivers = {}
     for index, (master, _, pins) in enumerate(cells):
         for pin, net in pins.items():
-            if pin in ("Y", "QN", "Q", "GCLK"):
+            if pin in ("Y", "QN", "Q", "GCLK") or (master.startswith("TIE") and pin in ("H", "L")):
                 drivers[net] = (index, pin)
             else:
                 loads.setdefault(net, []).append((index, pin))
@@ -155,9 +155,13 @@ def clock_source(cells, drivers, ports, net):
 
 
 def main():
-    if len(sys.argv) != 3:
+    if len(sys.argv) not in (3, 4):
         sys.exit(USAGE)
     netlist, work_dir = sys.argv[1], sys.argv[2]
+    unscanned = set()
+    if len(sys.argv) == 4:
+        with open(sys.argv[3]) as handle:
+            unscanned = {line.split()[0] for line in handle if line.strip() and not line.startswith("#")}
     if not os.path.exists(netlist):
         fail(f"{netlist} does not exist")
     for tool in ("yosys", "verilator"):
@@ -187,9 +191,31 @@ def main():
         if clocks != {wanted}:
             fail(f"chain {chain} is clocked from {', '.join(sorted(clocks))}, not {wanted} alone")
         chained += len(flops)
-    if chained != scan_flops:
-        fail(f"{chained} flops in chains, but the netlist has {scan_flops} scan flops")
-    print(f"scan_shift: {chained} flops in {len(chains)} chains, every scan flop on a chain", flush=True)
+
+    # Scan flops off the chains: unused spares, and the listed registers that a metal-only change put on spares.
+    # Each must have its scan enable tied low, so that shifting leaves it alone.
+    on_chains = {index for flops, _ in chains for index in flops}
+    spares = 0
+    found = set()
+    for index, (master, name, pins) in enumerate(cells):
+        if not master.startswith(SCAN_PREFIX) or index in on_chains:
+            continue
+        plain = name.lstrip("\\")
+        if plain.startswith("spare_"):
+            spares += 1
+        elif plain in unscanned:
+            found.add(plain)
+        else:
+            fail(f"scan flop {plain} is on no chain and is neither a spare nor listed")
+        enable = pins.get("SE", "")
+        if enable not in drivers or not cells[drivers[enable][0]][0].startswith("TIELO"):
+            fail(f"scan flop {plain} is off the chains with its scan enable not tied low")
+    if unscanned - found:
+        fail(f"listed registers that are not off-chain scan flops: {', '.join(sorted(unscanned - found))}")
+    if chained + spares + len(found) != scan_flops:
+        fail(f"{chained} flops in chains, {spares} spares and {len(found)} listed, but {scan_flops} scan flops")
+    print(f"scan_shift: {chained} flops in {len(chains)} chains; off the chains with the scan enable tied low: "
+          f"{spares} spare flops and {len(found)} listed registers", flush=True)
 
     # Write the cell models and build the simulation
     masters = {}
