@@ -144,6 +144,53 @@ Integration figures, section Scan chains, gives each chain's length and end
 flops, and which flops are left off the chains and why. Section Clock gating
 gives the share of registers behind clock gates.
 
+Spare cells and metal-only changes
+----------------------------------
+
+The block carries 68 clusters of spare cells for changes that keep the base
+layers. Each cluster holds two scan flops of the design's own type
+(``SDFHx1``), two each of ``NAND2x1``, ``NOR2x1`` and ``INVx1``, one each of
+``AO21x1``, ``OA21x2``, ``AND2x2``, ``XNOR2x2`` and ``BUFx4f``, all LVT, and a
+``TIELOx1`` that holds every input of the cluster low. Outputs are open. The
+spare flops are on no scan chain, and their clock, data, scan input and scan
+enable pins are on the tie net. Spares are named ``spare_NNN_<cell>_<k>``, and
+the tie cell and net ``spare_NNN_tie`` and ``spare_NNN_tie_net``.
+
+The clusters stand on a 30 um grid over the core, and on a 15 um grid where
+the register ring, its ring node, the schedule and the control registers of
+the side and traceback units sit. Grid points on a macro or in the most
+crowded tenth of the core's 10 um tiles are left out. The picture below shows
+them, with the clusters that release 1.2's change used in black:
+
+.. image:: img/spares.png
+   :alt: Spare clusters on the core, dense regions outlined in green, crowded
+         tiles in orange
+
+A metal-only change is made by ``make signoff`` (or ``make handoff``): the base
+layout is built from its own sources in ``build/base/``, and the release in
+``build/flow/`` is the base's final database with the change applied. To make
+the next change:
+
+1. Change the RTL and add its test. Write the diff of the RTL against the
+   base's RTL, which is release 1.1's, into ``eco/status_mixed.diff``
+   (``git diff 6d3df63 -- rtl/``), so that it holds every change since the
+   base. The base's RTL is rebuilt from the current RTL and this diff, and
+   checked against ``eco/base_sources.sha256``. All changes are then made
+   together on the base's layout, and ``frozen`` compares the result with the
+   base.
+2. List any register that the change adds, and that therefore sits off the
+   scan chains, in ``eco/unscanned_registers.txt``.
+3. Run ``make signoff``. ``scripts/eco_patch.py`` takes the cones of the
+   registers that the change adds or that read an added register from the
+   changed RTL's netlist and maps them onto the spare masters, and
+   ``flow/metal_eco.tcl`` puts each patch cell on the nearest free spare,
+   gives an added register the RTL's name, and routes the touched nets again.
+4. Check ``frozen``, ``equiv`` and ``rtl`` in the release's sign-off run.
+
+After release 1.2's change, these spares are left free:
+
+SPARES_LEFT_TABLE
+
 Hand-off views
 --------------
 
