@@ -121,7 +121,8 @@ $(FLOW_OUT)/8_4_eco.odb: $(FLOW_OUT)/8_4_eco.inputs
 
 # The base's databases, built in their own folder by a make of their own
 $(BASE_OUT)/9_final.odb $(BASE_OUT)/1_synth.v: FORCE
-	$(MAKE) --no-print-directory base-$@
+	$(MAKE) --no-print-directory base-sources
+	$(MAKE) --no-print-directory FLOW_OUT=$(BASE_OUT) DESIGN_JSON=$(BASE_DESIGN_JSON) $@
 else
 
 # Stage 8: timing ECO on the routed database
