@@ -96,6 +96,19 @@ $(FLOW_OUT)/7_2_route.inputs: $(FLOW_OUT)/7_1_global_route.odb flow/setup.tcl fl
 $(FLOW_OUT)/7_2_route.odb: $(FLOW_OUT)/7_2_route.inputs
 	$(call run,7_2_route,ROUTE_STAGE=detailed $(OPENROAD) flow/route.tcl)
 
+# The router's incremental run can stop on a pin that it finds without an access point inside one of its later
+# windows (DRT-1231; an ECO route of run cts-6 stopped so on a scan flop's SE pin that it had not changed). The step
+# then routes every signal net again from its global route guides, in a session of its own.
+.PHONY: eco-route eco-route-session
+eco-route:
+	@$(MAKE) --no-print-directory eco-route-session || { \
+	    grep -q 'DRT-1231' $(FLOW_LOGS)/$(ECO_STEP).log && \
+	    echo "make: $(ECO_STEP) stopped on DRT-1231, every signal net is routed again" && \
+	    $(MAKE) --no-print-directory eco-route-session ECO_STEP=$(ECO_STEP)_fresh ROUTE_FRESH=1; }
+ROUTE_FRESH ?= 0
+eco-route-session:
+	$(call run,$(ECO_STEP),ROUTE_FRESH=$(ROUTE_FRESH) ROUTE_INPUT=$(ROUTE_INPUT) ROUTE_OUTPUT=$(ROUTE_OUTPUT) $(OPENROAD) flow/detail_route.tcl)
+
 # Stage 8 of the release: the functional change in metal only, on the base's final database. The patch is the
 # changed registers' cones from the changed RTL's netlist, mapped onto the spare cells' masters
 # (scripts/eco_patch.py); flow/metal_eco.tcl puts it on the nearest free spares and routes the touched nets again.
@@ -112,12 +125,31 @@ $(FLOW_OUT)/eco/patch.json: $(FLOW_OUT)/eco/patch.inputs
 	$(call run,8_0_eco_patch,python3 scripts/eco_patch.py --base $(BASE_OUT)/1_synth.v --new $(FLOW_OUT)/1_synth.v \
 	    --liberty $(SS_LIBS) --map-liberty $(ECO_MAP_LIBS) --spares $(ECO_SPARE_LOGIC) --out $(FLOW_OUT)/eco)
 $(FLOW_OUT)/8_4_eco.inputs: $(BASE_OUT)/9_final.odb $(FLOW_OUT)/eco/patch.json flow/setup.tcl flow/metal_eco.tcl \
-    flow/detail_route.tcl flow/backend_common.tcl $(FLOW_SDC) FORCE
+    flow/detail_route.tcl flow/clear_nets.tcl flow/backend_common.tcl $(FLOW_SDC) FORCE
 	$(call record,$(filter-out FORCE,$^),$(SS_LIBS) $(FF_LIBS) $(ECO_SPARE_FLOP) $(ROUTE_ADJUSTMENT))
 $(FLOW_OUT)/8_4_eco.odb: $(FLOW_OUT)/8_4_eco.inputs
 	$(call run,8_1_metal_eco,ECO_BASE_ODB=$(BASE_OUT)/9_final.odb ECO_PATCH=$(FLOW_OUT)/eco/patch.json \
 	    $(OPENROAD) flow/metal_eco.tcl)
-	$(MAKE) --no-print-directory eco-route ROUTE_INPUT=8_1_metal_eco.odb ROUTE_OUTPUT=8_4_eco.odb ECO_STEP=8_2_metal_eco_route
+	$(MAKE) --no-print-directory metal-eco-route
+
+# The change's route. Where the router stops on a pin without an access point (DRT-1231) on a net that the change
+# did not touch, that net loses its wires too and the route runs again, up to three times; only then is every
+# signal net routed again from its guides, as in the timing ECO.
+.PHONY: metal-eco-route
+metal-eco-route:
+	@input=8_1_metal_eco.odb; \
+	for attempt in 1 2 3; do \
+	    step=8_2_metal_eco_route_$$attempt; \
+	    $(MAKE) --no-print-directory eco-route-session ROUTE_INPUT=$$input ROUTE_OUTPUT=8_4_eco.odb ECO_STEP=$$step && exit 0; \
+	    pins=$$(grep -o 'Pin [^ ]* does not have access point' $(FLOW_LOGS)/$$step.log | awk '{print $$2}' | sort -u); \
+	    test -n "$$pins" || exit 1; \
+	    echo "make: $$step stopped on DRT-1231 at $$pins, whose nets are routed again"; \
+	    CLEAR_PINS="$$pins" ROUTE_INPUT=$$input ROUTE_OUTPUT=8_1_metal_eco_$$attempt.odb $(OPENROAD) flow/clear_nets.tcl || exit 1; \
+	    input=8_1_metal_eco_$$attempt.odb; \
+	done; \
+	echo "make: the change's route stopped on DRT-1231 three times, every signal net is routed again"; \
+	$(MAKE) --no-print-directory eco-route-session ROUTE_INPUT=$$input ROUTE_OUTPUT=8_4_eco.odb \
+	    ECO_STEP=8_2_metal_eco_route_fresh ROUTE_FRESH=1
 
 # The base's databases, built in their own folder by a make of their own
 $(BASE_OUT)/9_final.odb $(BASE_OUT)/1_synth.v: FORCE
@@ -143,18 +175,6 @@ $(FLOW_OUT)/8_4_eco.odb: $(FLOW_OUT)/8_4_eco.inputs
 	@if [ -e $(FLOW_OUT)/8_3_eco_repair.odb ]; then \
 	    $(MAKE) --no-print-directory eco-route ROUTE_INPUT=8_3_eco_repair.odb ROUTE_OUTPUT=8_4_eco.odb ECO_STEP=8_4_eco_route; \
 	fi
-# The router's incremental run can stop on a pin that it finds without an access point inside one of its later
-# windows (DRT-1231; an ECO route of run cts-6 stopped so on a scan flop's SE pin that it had not changed). The step
-# then routes every signal net again from its global route guides, in a session of its own.
-.PHONY: eco-route eco-route-session
-eco-route:
-	@$(MAKE) --no-print-directory eco-route-session || { \
-	    grep -q 'DRT-1231' $(FLOW_LOGS)/$(ECO_STEP).log && \
-	    echo "make: $(ECO_STEP) stopped on DRT-1231, every signal net is routed again" && \
-	    $(MAKE) --no-print-directory eco-route-session ECO_STEP=$(ECO_STEP)_fresh ROUTE_FRESH=1; }
-ROUTE_FRESH ?= 0
-eco-route-session:
-	$(call run,$(ECO_STEP),ROUTE_FRESH=$(ROUTE_FRESH) ROUTE_INPUT=$(ROUTE_INPUT) ROUTE_OUTPUT=$(ROUTE_OUTPUT) $(OPENROAD) flow/detail_route.tcl)
 
 endif
 
