@@ -189,7 +189,24 @@ the next change:
 
 After release 1.2's change, these spares are left free:
 
-SPARES_LEFT_TABLE
+=========== ======== ===== ====
+cell        in total used left
+=========== ======== ===== ====
+``SDFHx1``  136      1     135
+``NAND2x1`` 136      4     132
+``NOR2x1``  136      5     131
+``INVx1``   136      10    126
+``AO21x1``  68       5     63
+``OA21x2``  68       4     64
+``AND2x2``  68       10    58
+``XNOR2x2`` 68       0     68
+``BUFx4f``  68       0     68
+=========== ======== ===== ====
+
+The change used the spares of ten clusters around the register ring (run
+route-8, ``build/flow/reports/8_metal_eco_spares.txt`` lists each spare and
+the net that it drives). The flops have only an inverted output, so a patch
+that reads an added register needs an inverter or an inverting gate.
 
 Hand-off views
 --------------

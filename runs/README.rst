@@ -361,3 +361,58 @@ taps and fill. A record of each run is in the file named in the last column.
      -
      - 267 x 178
      - ``backend_6.rst``
+   * - route-8 (base)
+     - 5eba670 from a clean checkout, ``make signoff``
+     - release 1.1's RTL with 68 spare clusters, synthesis to GDS; both timing ECO routes stopped on DRT-1231 and routed every net again
+     - +16.5 (extracted, after ECO)
+     - 0
+     - +7.6 (extracted, after ECO)
+     - 0
+     - 0 at detailed route and after each ECO
+     - 100,338
+     - 267 x 178
+     - ``backend_7.rst``
+   * - signoff-8-base
+     - route-8's base
+     - full sign-off of the base: every check but ``faults`` passes; ``faults`` failed for want of disk
+     - +16.5
+     - 0
+     - +7.6
+     - 0
+     - 0
+     - 100,338
+     - 267 x 178
+     - ``backend_7.rst``
+   * - signoff-8-base-faults
+     - route-8's base
+     - ``faults`` alone again, 24 of 24 pass
+     -
+     -
+     -
+     -
+     -
+     -
+     - 267 x 178
+     - ``backend_7.rst``
+   * - route-8 (release)
+     - route-8's base and bc976a3, in the same folder
+     - STATUS bit 4 in metal only on 39 spares, incremental route, hand-off views, release 1.2
+     - +16.5 (extracted)
+     - 0
+     - +7.5 (extracted)
+     - 0
+     - 0 at the change's route
+     - 100,338
+     - 267 x 178
+     - ``backend_7.rst``
+   * - signoff-8
+     - route-8's release
+     - full sign-off with ``frozen`` against the base, SIGNOFF PASS; own checks pass
+     - +16.5
+     - 0
+     - +7.5
+     - 0
+     - 0
+     - 100,338
+     - 267 x 178
+     - ``backend_7.rst``

@@ -85,11 +85,12 @@ status reads done and failed in bits 1:0 and a single macro bit.
 Gate-level run
 --------------
 
-Sign-off's gate simulation ran ``test=mbist`` on the final netlist of the
-release build route-7 (commit 3a8b29d) in run signoff-7, from three random
-start states and from all ones, and every run passed (``gatesim``, item
-``final/test=mbist``: "passes from seed1, seed2, seed3, ones"). It did the
-same on the final netlists of route-6 in run signoff-6, of route-4 in run
+Sign-off's gate simulation ran ``test=mbist`` on the final netlist of
+release 1.2 (build route-8, after the metal-only change) in run signoff-8, and
+on the base's in run signoff-8-base, from three random start states and from
+all ones, and every run passed (``gatesim``, item ``final/test=mbist``:
+"passes from seed1, seed2, seed3, ones"). It did the same on the final
+netlists of route-7 in run signoff-7, of route-6 in run signoff-6, of route-4 in run
 signoff-4 and of route-3 in run signoff-3. The run from seed 1 of signoff-7
 printed the same lines as that of signoff-4::
 

@@ -30,3 +30,8 @@ cost gate inverted                          and the lanes read the record's cost
 ``plt_ingest``: ``done`` held at 1 in reset stage A still ends on the histogram unit's done,
                                             which always comes two cycles after ingest's
 =========================================== =====================================================
+
+On the RTL of release 1.2 (STATUS bit 4) and its eleven bench runs, the
+mutant check of run signoff-8 caught 28 of 30 mutants over all modules and 18
+of 20 in control logic (93.3% and 90.0%), and left the same four survivors;
+no mutant was drawn in the new lines.

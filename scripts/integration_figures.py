@@ -329,6 +329,9 @@ def source_registers(cells, drivers, net, depth=4):
     return found
 
 
+UNSCANNED_LIST = "eco/unscanned_registers.txt"
+
+
 def scan_sections(netlist, settings, top):
     say(f"reading {netlist}")
     cells, ports = read_netlist(netlist, top)
@@ -336,6 +339,12 @@ def scan_sections(netlist, settings, top):
     chains, drivers = trace_chains(cells, scan["chains"], scan["inputs"], scan["outputs"])
     flops = [index for index, (master, _, pins) in enumerate(cells)
              if master.startswith(("DFF", "SDF", "ASYNC_DFF")) and "CLK" in pins]
+    spares = {index for index in flops if plain(cells[index][1]).startswith("spare_")}
+    flops = [index for index in flops if index not in spares]
+    unscanned = set()
+    if os.path.exists(UNSCANNED_LIST):
+        with open(UNSCANNED_LIST) as handle:
+            unscanned = {line.split()[0] for line in handle if line.strip() and not line.startswith("#")}
     on_chain = {index for chain, _ in chains for index in chain}
     clock_of = {index: clock_source(cells, drivers, ports, cells[index][2].get("CLK", "")) for index in flops}
     say(f"{len(flops)} flops, {len(on_chain)} on {len(chains)} chains")
@@ -353,6 +362,10 @@ def scan_sections(netlist, settings, top):
                       "capture cycle is unknown to the pattern generator")
             detail = (f"``{plain(name)}`` from " + ", ".join(f"``{plain(cells[source][1])}``" for source in foreign)
                       + f" on ``{clock_of[foreign[0]]}``")
+        elif plain(name) in unscanned:
+            reason = ("Registers of the metal-only change", "they sit on spare scan flops whose scan enable is tied "
+                      "low")
+            detail = f"``{plain(name)}``"
         elif "ASR" in master or master.startswith("ASYNC"):
             reason = ("Flops with asynchronous set or reset", "the kit's scan flop has neither, and ``scan_mode`` "
                       "bypasses these reset synchronizer stages instead")
@@ -368,6 +381,10 @@ def scan_sections(netlist, settings, top):
                  f"({chained / len(flops) * 100:.2f}%) are scan flops on the {len(chains)} chains. Every chain "
                  f"starts at its ``{scan['inputs']}`` pin and ends at its ``{scan['outputs']}`` pin through an AND gate "
                  f"that holds the output low while ``{scan['enable']}`` is low.")
+    if spares:
+        lines.append("")
+        lines.append(f"The {len(spares)} unused spare flops are left out of these figures: their clock, data and "
+                     f"scan pins are tied low.")
     lines.append("")
     rows = []
     for number, (chain, inverters) in enumerate(chains):
