@@ -6,7 +6,11 @@ foreach inst [[ord::get_db_block] getInsts] {
     set name [[$inst getMaster] getName]
     if {[regexp {^(TAPCELL|FILLER|DECAP)} $name] || ![regexp {^(.*_ASAP7_75t_)(L|R)$} $name -> stem]} continue
     set slvt [$db findMaster ${stem}SL]
-    if {$slvt ne "NULL" && [$inst swapMaster $slvt]} {
+    if {$slvt eq "NULL"} continue
+
+    # Free spare cells too, which the database keeps from resizing
+    $inst setDoNotTouch 0
+    if {[$inst swapMaster $slvt]} {
         incr swapped
     }
 }
