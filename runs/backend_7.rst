@@ -212,7 +212,14 @@ needed. ``equiv`` (14,219 registers against the changed RTL's netlist) and
 
 Sign-off run signoff-8 on the release ended ``SIGNOFF PASS``, 29 checks
 passing and 5 not applicable (lock, since the clone has no lock folder beside
-it, antenna, rebuilt, levels and record, which was written). The run
+it, antenna, rebuilt, levels and record, which was written). Of the own
+checks' bad inputs, five failed their checks as they should, and
+``check-slvt-bad`` could not build its bad input: ``scripts/swap_to_slvt.tcl``
+stopped on the first spare, since the database keeps do-not-touch cells from
+a master swap. Commit 3cfed38 frees the cells in that copy first, and
+``check-slvt-bad`` then failed the SLVT check as it should on route-8's
+release database. ``check-change-test-bad`` passed: the run ``status_mixed``
+fails on the base's RTL with the line quoted above. The run
 ``status_mixed`` passes on the RTL, the synthesized and the final netlists
 from three random starts and from all ones, like the other ten. The own
 checks passed, 0 of 6 failing; scan shift passes through the 16 chains, with

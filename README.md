@@ -38,8 +38,10 @@ passed, 5 not applicable), with `frozen` against the base's final database
 passing on `base_layers`, `pins`, `pin_order`, `outline` and `ports` (0
 changes; 1 cell added and 1 removed, the renamed spare flop in its place; 79
 nets rerouted), and `equiv` and `rtl` proving the layout against the changed
-RTL. The own checks passed and each failed on its bad input; the new bench run
-`status_mixed` fails on release 1.1's RTL (`make check-change-test-bad`). The
+RTL. The own checks passed, and each failed on its bad input once the SLVT bad
+input's generator freed the spare cells (commit 3cfed38; on the first try it
+could not swap them); the new bench run `status_mixed` fails on release 1.1's
+RTL (`make check-change-test-bad`). The
 release bars: see Status. The base's run signoff-8-base passed every check but
 `faults`, whose copies of the project ran out of disk; `faults` alone passed
 24 of 24 when run again on the same build.
@@ -116,8 +118,8 @@ chains (14,211 flops; the 135 unused spare flops and the change's register
 `eco/unscanned_registers.txt` lists), four-state reset of the RTL and the
 netlist, the clock script in every mode at SS, TT and FF, SLVT share,
 utilization and the power targets. Each own check's bad input fails it as it
-should (`own-checks-bad`). The hand-off views in `build/handoff/` were built
-by the same run. RELEASE_BARS
+should (`own-checks-bad`; `check-slvt-bad` after commit 3cfed38). The hand-off
+views in `build/handoff/` were built by the same run. RELEASE_BARS
 
 The clock script reads clock gate views whose CLK-to-GCLK arcs keep no
 condition (`scripts/clock_gate_views.py`), so that in the scan shift mode it
