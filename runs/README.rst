@@ -416,3 +416,14 @@ taps and fill. A record of each run is in the file named in the last column.
      - 100,338
      - 267 x 178
      - ``backend_7.rst``
+   * - release-8
+     - route-8's release
+     - full sign-off with the release bars, SIGNOFF PASS
+     - +16.5
+     - 0
+     - +7.5
+     - 0
+     - 0
+     - 100,338
+     - 267 x 178
+     - ``backend_7.rst``

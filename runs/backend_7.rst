@@ -226,6 +226,10 @@ checks passed, 0 of 6 failing; scan shift passes through the 16 chains, with
 135 spare flops and the listed register ``u_regs.table_mixed`` off the
 chains.
 
+The release bars, ``signoff run signoff/plt_search.toml --release`` on the
+same build (run release-8), ended ``SIGNOFF PASS`` with 30 checks passing,
+``record`` among them against the figures that signoff-8 wrote.
+
 Before and after
 ----------------
 

@@ -42,7 +42,8 @@ RTL. The own checks passed, and each failed on its bad input once the SLVT bad
 input's generator freed the spare cells (commit 3cfed38; on the first try it
 could not swap them); the new bench run `status_mixed` fails on release 1.1's
 RTL (`make check-change-test-bad`). The
-release bars: see Status. The base's run signoff-8-base passed every check but
+release bars pass on the same build (run release-8, `SIGNOFF PASS`, 30
+checks). The base's run signoff-8-base passed every check but
 `faults`, whose copies of the project ran out of disk; `faults` alone passed
 24 of 24 when run again on the same build.
 
@@ -119,7 +120,10 @@ chains (14,211 flops; the 135 unused spare flops and the change's register
 netlist, the clock script in every mode at SS, TT and FF, SLVT share,
 utilization and the power targets. Each own check's bad input fails it as it
 should (`own-checks-bad`; `check-slvt-bad` after commit 3cfed38). The hand-off
-views in `build/handoff/` were built by the same run. RELEASE_BARS
+views in `build/handoff/` were built by the same run. The release bars pass
+on the same build: `signoff run signoff/plt_search.toml --release` ended
+`SIGNOFF PASS`, 30 checks passed (run release-8). Nothing stands in
+[signoff/pending](signoff/pending).
 
 The clock script reads clock gate views whose CLK-to-GCLK arcs keep no
 condition (`scripts/clock_gate_views.py`), so that in the scan shift mode it
