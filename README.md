@@ -47,6 +47,14 @@ checks). The base's run signoff-8-base passed every check but
 `faults`, whose copies of the project ran out of disk; `faults` alone passed
 24 of 24 when run again on the same build.
 
+Release 1.2 is commit 3cabae5. It is rebuilt by
+
+    git checkout 3cabae5 && make signoff
+
+Its build is route-8: the base's stages from 5eba670, the release's from
+bc976a3; the later commits change documents, the integration figures'
+generator and the SLVT bad input's generator only.
+
 Release 1.2 is therefore signed off as the requirements define it on build
 route-8, with one gap in the procedure: `make signoff` ran in one piece from a
 clean checkout of 5eba670 for the base, and stopped before the release on two
