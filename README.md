@@ -55,7 +55,7 @@ Its build is route-8: the base's stages from 5eba670, the release's from
 bc976a3; the later commits change documents, the integration figures'
 generator and the SLVT bad input's generator only.
 
-Release 1.2 is therefore signed off as the requirements define it on build
+Release 1.2 is signed off as the requirements define it on build
 route-8, with one gap in the procedure: `make signoff` ran in one piece from a
 clean checkout of 5eba670 for the base, and stopped before the release on two
 faults of the new release rules (commits 9f35c04 and bc976a3 mend them); the
