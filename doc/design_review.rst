@@ -82,18 +82,20 @@ Findings
      - Sign-off reads run-time copies of the macros' Liberty without internal
        power, built by make outside the repository.
      - sign-off ``power`` check on the routed databases of runs route-2,
-       route-3, route-4, route-6, route-7 and route-8 (``macro_power_mw``:
-       15.6 mW, runs signoff-2, signoff-3, signoff-4, signoff-6, signoff-7,
-       signoff-8-base and signoff-8)
+       route-3, route-4, route-6, route-7, route-8 and route-9
+       (``macro_power_mw``: 15.6 mW, runs signoff-2, signoff-3, signoff-4,
+       signoff-6, signoff-7, signoff-8-base, signoff-8, signoff-9-base and
+       signoff-9)
    * - DR-8
      - serious
      - Internal flops at 290 ps mean arrival and the east result registers at
        355 ps: skew is within 80 ps, but the port registers lie 65 ps from the
        mean, beyond sign-off's 55 ps window.
      - Port registers are kept within 50 ps of the mean arrival at SS and FF.
-     - sign-off's ``clocks`` check on the final database of run route-8:
-       port registers within 11.4 ps (SS) and 8.6 ps (FF) of the mean
-       arrival, every port-register item passing (signoff-8); 12.4 ps and
+     - sign-off's ``clocks`` check on the final database of runs route-8
+       and route-9 (byte-identical): port registers within 11.4 ps (SS) and
+       8.6 ps (FF) of the mean arrival, every port-register item passing
+       (signoff-8 and signoff-9); 12.4 ps and
        8.9 ps in signoff-7, 11.0 ps and
        9.5 ps in signoff-6, 7.8 ps and 8.9 ps in signoff-4, 26.7 ps and
        21.9 ps in signoff-3

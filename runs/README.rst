@@ -427,3 +427,58 @@ taps and fill. A record of each run is in the file named in the last column.
      - 100,338
      - 267 x 178
      - ``backend_7.rst``
+   * - route-9 (base)
+     - 3cabae5 from a clean checkout, ``make signoff`` in one piece
+     - the base again, byte-identical to route-8's base; both timing ECO routes stopped on DRT-1231 and routed every net again
+     - +16.5 (extracted, after ECO)
+     - 0
+     - +7.6 (extracted, after ECO)
+     - 0
+     - 0 at detailed route and after each ECO
+     - 100,338
+     - 267 x 178
+     - ``backend_7.rst``
+   * - signoff-9-base
+     - route-9's base
+     - full sign-off of the base, SIGNOFF PASS (``faults`` 24 of 24)
+     - +16.5
+     - 0
+     - +7.6
+     - 0
+     - 0
+     - 100,338
+     - 267 x 178
+     - ``backend_7.rst``
+   * - route-9 (release)
+     - route-9's base and 3cabae5, same run
+     - the change again, byte-identical to route-8's release
+     - +16.5 (extracted)
+     - 0
+     - +7.5 (extracted)
+     - 0
+     - 0 at the change's route
+     - 100,338
+     - 267 x 178
+     - ``backend_7.rst``
+   * - signoff-9
+     - route-9's release
+     - full sign-off with ``frozen`` against the base, SIGNOFF PASS; own checks and their bad inputs pass; ``make signoff`` exits 0
+     - +16.5
+     - 0
+     - +7.5
+     - 0
+     - 0
+     - 100,338
+     - 267 x 178
+     - ``backend_7.rst``
+   * - release-9
+     - route-9's release
+     - full sign-off with the release bars, SIGNOFF PASS (30 checks)
+     - +16.5
+     - 0
+     - +7.5
+     - 0
+     - 0
+     - 100,338
+     - 267 x 178
+     - ``backend_7.rst``

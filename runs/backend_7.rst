@@ -6,7 +6,9 @@ for a metal-only change with one functional change, STATUS bit 4 (bin-cost
 table mixed), which ships. The base is release 1.1's RTL with the spares,
 built through the whole flow and signed off; the release is the base's final
 database with the change made on spares and the touched nets routed again.
-Both are built by one ``make signoff`` (run route-8).
+Both are built by one ``make signoff``: route-8 built them first, and route-9
+ran the whole ``make signoff`` again from a clean checkout of the release
+commit, 3cabae5, and rebuilt both byte for byte (section Run route-9).
 
 The functional change
 ---------------------
@@ -230,6 +232,51 @@ The release bars, ``signoff run signoff/plt_search.toml --release`` on the
 same build (run release-8), ended ``SIGNOFF PASS`` with 30 checks passing,
 ``record`` among them against the figures that signoff-8 wrote.
 
+Run route-9: one make signoff from the release commit
+------------------------------------------------------
+
+Run route-9 is ``make signoff SIGNOFF_ARGS=--record SIGNOFF_JOBS=10`` from a
+clean clone of the release commit 3cabae5, with an empty build folder, started
+at 22:10 and ended at 03:20 with exit status 0 (5 hours 10 minutes). It ran in
+one piece: the base's sources, the base's flow, the base's sign-off (run
+signoff-9-base), the base's own checks, the change's stages and hand-off
+views, the release's sign-off (run signoff-9), the release's own checks, their
+bad inputs and ``check-change-test-bad``.
+
+- The base's stages took from 22:10 to 01:23. Both timing ECO routes stopped
+  on DRT-1231 at the same two SE pins as in route-8 (after 529 s and 492 s)
+  and routed every signal net again (2,810 s and 2,680 s).
+- signoff-9-base ended ``SIGNOFF PASS``, 28 checks passing (``faults`` 24 of
+  24 among them) and 6 not applicable (lock, frozen, antenna, rebuilt, levels,
+  record). 114 of its 115 figures equal signoff-8-base's; the other is the
+  bench's simulation time (5.35 s against 4.70 s). The base's own checks: 0 of
+  6 failed.
+- The change's stages: patch 16 s, metal ECO 68 s, the change's route 1,458 s
+  with no DRT-1231.
+- signoff-9 ended ``SIGNOFF PASS``, 29 checks passing and 5 not applicable
+  (lock, since the clone has no lock folder beside it, antenna, rebuilt,
+  levels and record, which was written). 119 of its 120 figures equal
+  signoff-8's; the other is the bench's simulation time. The release's own
+  checks: 0 of 6 failed. Each of the six bad inputs failed its check
+  (``own-checks-bad``, ``check-slvt-bad`` included), and
+  ``check-change-test-bad`` passed: ``status_mixed`` fails on the base's RTL
+  with ``BENCH FAIL status_mixed``.
+
+Every database, netlist and DEF that route-9 wrote in ``build/base/`` and
+``build/flow/`` is byte-identical to route-8's: 14 ``.odb`` files,
+``1_synth.v``, ``9_final.v``, ``9_final_pg.v``, ``7_2_route.def`` and
+``9_final.def`` of the base, and the release's ``8_1_metal_eco.odb``,
+``8_4_eco.odb``, ``9_final.odb``, ``1_synth.v``, ``9_final.v``,
+``9_final_pg.v`` and ``9_final.def``. The SPEF files differ only in their
+``*DATE`` line. The GDS files differ in 1,696 bytes each, and ``strmcmp`` (KLayout)
+finds no difference in layout between route-8's and route-9's base or release
+GDS, and finds the change's instances and vias when it compares route-9's base
+with route-9's release. So the base that route-9 built from its own sources is
+the base that signoff-8-base and signoff-9-base signed off, and the release is
+the one that signoff-8 and signoff-9 signed off. The release bars on route-9's build (run release-9,
+``signoff run signoff/plt_search.toml --release``, 03:07 to 03:44) ended
+``SIGNOFF PASS`` with 30 checks passing, ``record`` among them.
+
 Before and after
 ----------------
 
@@ -287,11 +334,9 @@ the ring node's synchronizer, whose net now also feeds the patch; it keeps
 Not checked and open
 --------------------
 
-- ``make signoff`` ran in one piece for the base only. The release part ran
-  step by step in the same build folder after the two fixes above, so one
-  ``make signoff`` from a clean checkout of the release commit has not been
-  run end to end yet. The base's ``faults`` failed in the run for want of
-  disk and passed when run again on the same build.
+- The base's two timing ECO routes stop on DRT-1231 in every run and route
+  every signal net again from the guides (in route-9, 47 and 45 minutes, or 56
+  and 53 with the failed try). The targeted retry serves only the change's route.
 - The rule that finds changed registers takes only added registers and the
   registers that read them; ``equiv`` is what proves that nothing else
   changed.

@@ -33,36 +33,40 @@ CU's context costs (interface specification, section Shared resources).
   40 existing nets with new wires on M1 to M7. No cell was added, removed,
   resized or moved.
 
-Sign-off: run signoff-8 on the release ended `SIGNOFF PASS` (29 checks
-passed, 5 not applicable), with `frozen` against the base's final database
-passing on `base_layers`, `pins`, `pin_order`, `outline` and `ports` (0
-changes; 1 cell added and 1 removed, the renamed spare flop in its place; 79
-nets rerouted), and `equiv` and `rtl` proving the layout against the changed
-RTL. The own checks passed, and each failed on its bad input once the SLVT bad
-input's generator freed the spare cells (commit 3cfed38; on the first try it
-could not swap them); the new bench run `status_mixed` fails on release 1.1's
-RTL (`make check-change-test-bad`). The
-release bars pass on the same build (run release-8, `SIGNOFF PASS`, 30
-checks). The base's run signoff-8-base passed every check but
-`faults`, whose copies of the project ran out of disk; `faults` alone passed
-24 of 24 when run again on the same build.
+Sign-off on route-8, the first build of release 1.2: run signoff-8 on the
+release ended `SIGNOFF PASS` (29 checks passed, 5 not applicable), with
+`frozen` against the base's final database passing on `base_layers`, `pins`,
+`pin_order`, `outline` and `ports` (0 changes; 1 cell added and 1 removed, the
+renamed spare flop in its place; 79 nets rerouted), and `equiv` and `rtl`
+proving the layout against the changed RTL. The own checks passed, and each
+failed on its bad input once the SLVT bad input's generator freed the spare
+cells (commit 3cfed38; on the first try it could not swap them); the new bench
+run `status_mixed` fails on release 1.1's RTL (`make check-change-test-bad`).
+The release bars pass on the same build (run release-8, `SIGNOFF PASS`, 30
+checks). The base's run signoff-8-base passed every check but `faults`, whose
+copies of the project ran out of disk; `faults` alone passed 24 of 24 when run
+again on the same build.
 
 Release 1.2 is commit 3cabae5. It is rebuilt by
 
     git checkout 3cabae5 && make signoff
 
-Its build is route-8: the base's stages from 5eba670, the release's from
-bc976a3; the later commits change documents, the integration figures'
-generator and the SLVT bad input's generator only.
+Run route-9 is that command (`make signoff SIGNOFF_ARGS=--record
+SIGNOFF_JOBS=10`) from a clean checkout of 3cabae5 with an empty build folder.
+It ran in one piece from 22:10 to 03:20 and exited with status 0: it built the
+base from its own sources, signed it off (run signoff-9-base, `SIGNOFF PASS`),
+ran its own checks, made the change on the base's final database, and signed
+off the release (run signoff-9, `SIGNOFF PASS`, 29 checks passed, 5 not
+applicable) with `frozen` against the base; the own checks, their bad inputs
+and `check-change-test-bad` passed. Every database, netlist and DEF that it
+wrote is byte-identical to those of the earlier build route-8, whose release
+part ran step by step; the GDS files differ in 1,696 bytes each, but KLayout's
+`strmcmp` finds no difference in their layout. The release bars pass on
+route-9's build (run release-9, `SIGNOFF PASS`, 30 checks). The later commits
+change documents and records only.
 
-Release 1.2 is signed off as the requirements define it on build
-route-8, with one gap in the procedure: `make signoff` ran in one piece from a
-clean checkout of 5eba670 for the base, and stopped before the release on two
-faults of the new release rules (commits 9f35c04 and bc976a3 mend them); the
-release's stages, sign-off and checks then ran step by step from bc976a3 in
-the same build folder, with no base stage run again. One `make signoff` from
-a clean checkout of the release commit has not yet run end to end. The
-record, with the spare plan, the patch and a before-and-after table, is
+Release 1.2 is signed off as the requirements define it on build route-9.
+The record, with the spare plan, the patch and a before-and-after table, is
 [runs/backend_7.rst](runs/backend_7.rst); the worst paths are in
 [runs/paths_signoff8.rst](runs/paths_signoff8.rst).
 
@@ -79,9 +83,10 @@ signoff`. Release 1.1 cut the clock network's power from 10.38 to 7.28 mW
 ## Targets and results
 
 Figures are from build route-8's release and its sign-off run signoff-8,
-unless a row names another run; release 1.1's figures (route-7, signoff-7) are
-in brackets where they differ. The base's are in
-[runs/backend_7.rst](runs/backend_7.rst).
+unless a row names another run; route-9 rebuilt the same databases byte for
+byte, and signoff-9's figures equal signoff-8's but for the bench's simulation
+time; release 1.1's figures (route-7, signoff-7) are in brackets where they
+differ. The base's are in [runs/backend_7.rst](runs/backend_7.rst).
 
 | target | limit | measured | run |
 | --- | --- | --- | --- |
@@ -117,20 +122,21 @@ in brackets where they differ. The base's are in
 
 ## Status
 
-The block is signed off at release 1.2 on build route-8: run signoff-8 ended
-`SIGNOFF PASS`, with `frozen`, `equiv`, `rtl`, `slack`, `clocks`,
-`electrical`, `routing`, `drc`, `lvs`, `parasitics`, `power`, `ir`,
-`gatesim`, `faults` and the goal on the die area passing, and the project's
-own checks on the release's final database passed: scan shift through all 16
-chains (14,211 flops; the 135 unused spare flops and the change's register
-`u_regs.table_mixed` sit off the chains with their scan enable tied low, as
-`eco/unscanned_registers.txt` lists), four-state reset of the RTL and the
-netlist, the clock script in every mode at SS, TT and FF, SLVT share,
-utilization and the power targets. Each own check's bad input fails it as it
-should (`own-checks-bad`; `check-slvt-bad` after commit 3cfed38). The hand-off
-views in `build/handoff/` were built by the same run. The release bars pass
-on the same build: `signoff run signoff/plt_search.toml --release` ended
-`SIGNOFF PASS`, 30 checks passed (run release-8). Nothing stands in
+The block is signed off at release 1.2 on build route-9 (signoff-9, `SIGNOFF
+PASS`; release bars release-9, `SIGNOFF PASS`), as on the byte-identical build
+route-8: run signoff-8 ended `SIGNOFF PASS`, with `frozen`, `equiv`, `rtl`,
+`slack`, `clocks`, `electrical`, `routing`, `drc`, `lvs`, `parasitics`,
+`power`, `ir`, `gatesim`, `faults` and the goal on the die area passing, and
+the project's own checks on the release's final database passed: scan shift
+through all 16 chains (14,211 flops; the 135 unused spare flops and the
+change's register `u_regs.table_mixed` sit off the chains with their scan
+enable tied low, as `eco/unscanned_registers.txt` lists), four-state reset of
+the RTL and the netlist, the clock script in every mode at SS, TT and FF, SLVT
+share, utilization and the power targets. Each own check's bad input fails it
+as it should (`own-checks-bad`; `check-slvt-bad` after commit 3cfed38). The
+hand-off views in `build/handoff/` were built by the same run. The release
+bars pass on the same build: `signoff run signoff/plt_search.toml --release`
+ended `SIGNOFF PASS`, 30 checks passed (run release-8). Nothing stands in
 [signoff/pending](signoff/pending).
 
 The clock script reads clock gate views whose CLK-to-GCLK arcs keep no
@@ -186,14 +192,10 @@ Closed:
 
 Open:
 
-- One `make signoff` from a clean checkout of the release commit has not run
-  end to end: route-8 built and signed off the base in one piece from 5eba670
-  and stopped before the release on two faults of the new release rules; the
-  release part ran step by step from bc976a3 in the same folder. The base's
-  `faults` needed a second run for want of disk.
-- The base's two timing ECO routes stopped on DRT-1231 at scan flop SE pins
-  that they had not touched, and routed every net again from the guides (37
-  minutes each). The change's own route answers DRT-1231 by routing only the
+- The base's two timing ECO routes stop on DRT-1231 at scan flop SE pins that
+  they have not touched, in route-8 and route-9 alike, and route every net
+  again from the guides (in route-9, 47 and 45 minutes, or 56 and 53 with the
+  failed try). The change's own route answers DRT-1231 by routing only the
   named pins' nets again; the base's ECO routes still route everything again.
 - `u_regs.table_mixed` is on no scan chain.
 - Timing, power and IR drop through the macros rest on their typical-only
