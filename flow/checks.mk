@@ -9,10 +9,11 @@ OWN_CHECKS := scan-shift reset-x clocks slvt utilization power
 # Clock wires are estimated on M6, the clock nets' lowest layer, as the clock tree stage does
 CLOCK_LAYER := M6
 SLVT_LIMIT_PCT := 28
-# Release 1.1's power targets at the peak workload, TT, final parasitics: the clock network 25% below release 1.0.1's
-# 10.38 mW, and the block's total no higher than 33.1 mW
-POWER_CLOCK_MW := 7.8
-POWER_TOTAL_MW := 33.1
+# Power targets of the 1.0 GHz grade at the peak workload, TT, final parasitics: release 1.1's targets (the clock
+# network 25% below release 1.0.1's 10.38 mW at 7.8 mW, the block at 33.1 mW) scaled by frequency (x 1.111), and
+# 0.9 mW more for the block as the allowance for the registers and sizing that the speed needs
+POWER_CLOCK_MW := 8.67
+POWER_TOTAL_MW := 37.7
 export CLOCK_LAYER SLVT_LIMIT_PCT
 
 .PHONY: own-netlist own-checks own-checks-bad $(foreach check,$(OWN_CHECKS),check-$(check) check-$(check)-bad)
@@ -94,10 +95,13 @@ check-utilization-bad:
 	python3 scripts/expect_failure.py "FAIL utilization" -- \
 	    env CHECK_ODB=$(UTILIZATION_ODB) FLOORPLAN_SETTINGS=tests/cases/floorplan_utilization_60.json $(OPENROAD) scripts/check_utilization.tcl
 
-# Power: release 1.0.1's figures (sign-off run signoff-6).
+# Power: release 1.0.1's figures (sign-off run signoff-6), whose clock network is over its target, and a written
+# case whose total alone is over
 check-power-bad:
 	python3 scripts/expect_failure.py "FAIL clock network power" -- \
 	    python3 scripts/check_power.py tests/cases/power_release_1_0_1.json --clock-mw $(POWER_CLOCK_MW) --total-mw $(POWER_TOTAL_MW)
+	python3 scripts/expect_failure.py "FAIL total power" -- \
+	    python3 scripts/check_power.py tests/cases/power_total_over_1ghz.json --clock-mw $(POWER_CLOCK_MW) --total-mw $(POWER_TOTAL_MW)
 
 # Run every check, or every bad case, with a line for each and its log in build/checks/logs
 own-checks own-checks-bad: own-netlist
@@ -116,3 +120,22 @@ own-checks own-checks-bad: own-netlist
 	done; \
 	echo "$@: $$failed of $(words $(OWN_CHECKS)) failed"; \
 	test $$failed -eq 0
+
+# Failing setup endpoints at SS of one mode (TIMING_MODE) on a database (TIMING_DB), grouped by unit and by start and
+# end register groups, with a slack histogram (scripts/timing_groups.py). A routed database is timed with the SPEF
+# named in TIMING_SPEF and propagated clocks; a placed one with placement parasitics and ideal clocks.
+TIMING_MODE ?= func
+TIMING_DB ?= $(PLACED)
+TIMING_SPEF ?=
+TIMING_OUT ?= $(CHECKS_OUT)/timing_groups_$(TIMING_MODE)
+SLACK_BOUND_PS ?= 0
+TIMING_PATHS ?= flow/named_paths.txt
+.PHONY: timing-groups
+timing-groups: $(MACRO_LIBS)
+	@mkdir -p $(dir $(TIMING_OUT))
+	TIMING_ODB=$(TIMING_DB) TIMING_SPEF=$(TIMING_SPEF) TIMING_OUT=$(TIMING_OUT).txt MODE=$(TIMING_MODE) \
+	    TIMING_PATHS=$(TIMING_PATHS) TIMING_PATHS_OUT=$(TIMING_OUT)_paths.rpt \
+	    MODE_SDC="$(MODE_SDC_$(TIMING_MODE))" SLACK_BOUND_PS=$(SLACK_BOUND_PS) $(OPENROAD) scripts/timing_groups.tcl \
+	    > $(TIMING_OUT).log
+	python3 scripts/timing_groups.py $(TIMING_OUT).txt > $(TIMING_OUT).rpt
+	@cat $(TIMING_OUT).rpt

@@ -1,10 +1,10 @@
 #!/usr/bin/env python3
-"""Power targets of release 1.1 against a sign-off run's figures.
+"""Power targets against a sign-off run's figures.
 
 The sign-off command measures the block's power at the peak workload at TT with the final parasitics and reports it
 by group in its report.json; it judges no limit on it. This check holds the clock network and the block's total to
-the release's targets: clock network power at most 7.8 mW (25% below release 1.0.1's 10.38 mW) and the total at most
-33.1 mW, so that a saving is not paid back in another group. It prints every group, and fails on a missing figure.
+the targets that the caller gives (flow/checks.mk: at 1.0 GHz, 8.67 mW for the clock network and 37.7 mW for the
+block), so that a saving is not paid back in another group. It prints every group, and fails on a missing figure.
 """
 
 import argparse
