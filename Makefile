@@ -67,12 +67,14 @@ TAP_CELL := TAPCELL_ASAP7_75t_L
 SCAN_CELL := SDFHx1_ASAP7_75t_L
 SCAN_OUT_GATE := AND2x2_ASAP7_75t_L
 HOLD_MARGIN_PS := 10
+# Setup margin of every timing repair (placement, clock trees, global route, ECO)
+SETUP_MARGIN_PS ?= 0
 PLACE_DENSITY := 0.60
 GPL_TIMING_DRIVEN ?= 1
 TREE_BUFFER := BUFx4f_ASAP7_75t_L
 TREE_FANOUT := 24
 FLOW_SDC := constraints/func.sdc constraints/ports.sdc constraints/common.sdc
-export TAP_CELL SCAN_CELL SCAN_OUT_GATE HOLD_MARGIN_PS PLACE_DENSITY GPL_TIMING_DRIVEN TREE_BUFFER TREE_FANOUT FLOW_SDC
+export TAP_CELL SCAN_CELL SCAN_OUT_GATE HOLD_MARGIN_PS SETUP_MARGIN_PS PLACE_DENSITY GPL_TIMING_DRIVEN TREE_BUFFER TREE_FANOUT FLOW_SDC
 
 # Spare cells: clusters of the most used cells and the design's flop on a grid, at half the pitch in the regions of
 # the units' control registers, off macros and off the most crowded tenth of the tiles
@@ -94,10 +96,12 @@ OPENROAD := openroad -no_init -exit
 PLACED := $(FLOW_OUT)/5_2_place.odb
 SPARED := $(FLOW_OUT)/5_3_spares.odb
 
-# The base layout: the RTL of the functional change's base, rebuilt from the current RTL and the change, through
-# every stage. The release is made from the base's final database by a metal-only change.
+# A metal-only change on this layout's spare cells (release 1.2's construction): the base is built in BASE_OUT from
+# the RTL with the change in ECO_CHANGE taken out (scripts/base_sources.py, which checks the base's RTL against
+# eco/base_sources.sha256), and the change in CHANGE_OUT from the base's final database by stage 8's metal-only ECO
+# (flow/backend.mk). The release build in build/flow is a fresh implementation and uses neither.
 BASE_OUT := build/base
-RELEASE_OUT := build/flow
+CHANGE_OUT := build/change
 BASE_DESIGN_JSON := $(BASE_OUT)/src/design.json
 ECO_CHANGE := eco/status_mixed.diff
 ECO_RUNS := +test=status_mixed
@@ -186,7 +190,7 @@ $(FLOW_OUT)/5_1_global_place.odb: $(FLOW_OUT)/5_1_global_place.inputs
 
 place: $(PLACED)
 $(FLOW_OUT)/5_2_place.inputs: $(FLOW_OUT)/5_1_global_place.odb flow/setup.tcl flow/place.tcl $(FLOW_SDC) FORCE
-	$(call record,$(filter-out FORCE,$^),$(SS_LIBS) $(FF_LIBS) $(HOLD_MARGIN_PS))
+	$(call record,$(filter-out FORCE,$^),$(SS_LIBS) $(FF_LIBS) $(HOLD_MARGIN_PS) $(SETUP_MARGIN_PS))
 $(PLACED): $(FLOW_OUT)/5_2_place.inputs
 	$(call run,5_2_place,$(OPENROAD) flow/place.tcl)
 
@@ -244,38 +248,42 @@ ci-flow:
 	    check-setup check-floorplan check-floorplan-bad check-setup-bad
 	$(MAKE) FLOW_OUT=$(CI_OUT) GPL_TIMING_DRIVEN=0 CHECK_ODB=$(CI_OUT)/5_1_global_place.odb signoff-early
 
-# Sign-off of the base, then of the release that the metal-only change makes from it. The base is built in its own
-# folder from its own sources and judged by its own configuration, both written by base-sources; then the hand-off
-# views of the release, the sign-off command over every check, the project's own checks on the final database and
-# netlist, each own check on its bad input, and the change's bench run on the base's RTL, where it must fail.
-# Every part runs, and any failure fails the target; the release cannot be built without the base's database.
+# Sign-off of the release: the whole flow from the RTL to the hand-off views in build/flow, the sign-off command over
+# every check, the project's own checks on the final database and netlist, and each own check on its bad input.
+# Every part runs, and any failure fails the target.
 SIGNOFF_JOBS ?= 8
 SIGNOFF_ARGS ?=
+signoff:
+	@status=0; \
+	python3 scripts/power_sources.py --check $(FLOORPLAN_SETTINGS) $(SIGNOFF_CONFIG) || status=1; \
+	$(MAKE) --no-print-directory handoff || exit 1; \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || status=1; \
+	$(MAKE) --no-print-directory own-checks DB=$(FLOW_OUT)/9_final.odb NETLIST=$(FLOW_OUT)/9_final.v || status=1; \
+	$(MAKE) --no-print-directory own-checks-bad DB=$(FLOW_OUT)/9_final.odb NETLIST=$(FLOW_OUT)/9_final.v || status=1; \
+	exit $$status
+
+# Sign-off of a metal-only change as release 1.2 was built: the base in BASE_OUT and its sign-off by the configuration
+# that base-sources writes, then the change in CHANGE_OUT and its sign-off, the own checks, and the change's bench run
+# on the base's RTL, where it must fail
 BASE_CONFIG := $(BASE_OUT)/src/plt_search_base.toml
 BASE_SIGNOFF_OUT := build/signoff/plt_search_base
 BASE_MAKE = $(MAKE) --no-print-directory FLOW_OUT=$(BASE_OUT) DESIGN_JSON=$(BASE_DESIGN_JSON)
-signoff: base-sources
+CHANGE_MAKE = $(MAKE) --no-print-directory FLOW_OUT=$(CHANGE_OUT)
+.PHONY: signoff-change
+signoff-change: base-sources
 	@status=0; \
-	python3 scripts/power_sources.py --check $(FLOORPLAN_SETTINGS) $(SIGNOFF_CONFIG) || status=1; \
 	$(BASE_MAKE) $(BASE_OUT)/9_final.gds || exit 1; \
 	signoff run $(BASE_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || status=1; \
 	$(BASE_MAKE) own-checks DB=$(BASE_OUT)/9_final.odb NETLIST=$(BASE_OUT)/9_final.v CHECKS_OUT=build/checks/base \
 	    SIGNOFF_OUT=$(BASE_SIGNOFF_OUT) || status=1; \
-	$(MAKE) --no-print-directory handoff || exit 1; \
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || status=1; \
-	$(MAKE) --no-print-directory own-checks DB=$(FLOW_OUT)/9_final.odb NETLIST=$(FLOW_OUT)/9_final.v \
+	$(CHANGE_MAKE) handoff || exit 1; \
+	signoff run $(SIGNOFF_CONFIG) -D layout=change/9_final -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || status=1; \
+	$(CHANGE_MAKE) own-checks DB=$(CHANGE_OUT)/9_final.odb NETLIST=$(CHANGE_OUT)/9_final.v \
 	    UTILIZATION_ODB=$(BASE_OUT)/5_3_spares.odb || status=1; \
-	$(MAKE) --no-print-directory own-checks-bad DB=$(FLOW_OUT)/9_final.odb NETLIST=$(FLOW_OUT)/9_final.v \
+	$(CHANGE_MAKE) own-checks-bad DB=$(CHANGE_OUT)/9_final.odb NETLIST=$(CHANGE_OUT)/9_final.v \
 	    UTILIZATION_ODB=$(BASE_OUT)/5_3_spares.odb || status=1; \
 	$(MAKE) --no-print-directory check-change-test-bad || status=1; \
 	exit $$status
-
-# The functional change's bench run on the base's RTL: it must fail there, and that failure is the change's reason
-.PHONY: check-change-test-bad
-check-change-test-bad: base-sources
-	python3 scripts/expect_failure.py "BENCH FAIL $(patsubst +test=%,%,$(firstword $(ECO_RUNS)))" -- \
-	    signoff run $(BASE_CONFIG) -D base_design=$(BASE_OUT)/src/design_all_runs.json --only bench \
-	    --out build/checks/change_test_on_base
 
 # The committed picture of the routed block (doc/img/routed.png): the finish stage's picture, scaled
 picture: $(FLOW_OUT)/9_final.odb

@@ -79,14 +79,14 @@ $(FLOW_OUT)/6_cts.inputs: $(SPARED) flow/setup.tcl flow/cts.tcl flow/clock_trunk
     $(FLOW_SDC) FORCE
 	$(call record,$(filter-out FORCE,$^),$(SS_LIBS) $(FF_LIBS) $(CTS_TRUNK_BUFFER) $(CTS_TRUNK_SPACING_UM) $(CTS_BUFFERS) \
 	    $(CTS_ROOT_BUFFER) $(CTS_GATE_SINKS) $(CTS_GATE_CELL) $(CTS_BALANCE_BUFFER) $(CTS_BALANCE_STEP_PS) $(CTS_BALANCE_WINDOW_PS) $(CTS_GATED_TREES) $(CTS_GATE_SPAN_UM) $(CTS_OWN_TREE) $(CTS_TREE_BUFFER) $(CTS_TREE_FANOUT) $(CTS_ARGS) $(TREE_BUFFER) $(TREE_FANOUT) $(CTS_REPEATER_REACH_UM) $(CTS_INPUT_REACH_UM) $(CTS_TREE_AVOID_MACROS) \
-	    $(CTS_SIZE_SLEW_PS) $(CTS_SIZE_UPPER_SLEW_PS) $(CTS_TREE_SIZES) $(CTS_BALANCE_SIZES))
+	    $(CTS_SIZE_SLEW_PS) $(CTS_SIZE_UPPER_SLEW_PS) $(CTS_TREE_SIZES) $(CTS_BALANCE_SIZES) $(SETUP_MARGIN_PS))
 $(FLOW_OUT)/6_cts.odb: $(FLOW_OUT)/6_cts.inputs
 	$(call run,6_cts,$(OPENROAD) flow/cts.tcl)
 
 # Stage 7: global route with repair, then fill and detailed route
 global_route: $(FLOW_OUT)/7_1_global_route.odb
 $(FLOW_OUT)/7_1_global_route.inputs: $(FLOW_OUT)/6_cts.odb flow/setup.tcl flow/route.tcl flow/backend_common.tcl flow/strap_clearance.tcl $(FLOW_SDC) FORCE
-	$(call record,$(filter-out FORCE,$^),$(SS_LIBS) $(FF_LIBS) $(ROUTE_ADJUSTMENT) $(ROUTE_HOLD_MARGIN_PS))
+	$(call record,$(filter-out FORCE,$^),$(SS_LIBS) $(FF_LIBS) $(ROUTE_ADJUSTMENT) $(ROUTE_HOLD_MARGIN_PS) $(SETUP_MARGIN_PS))
 $(FLOW_OUT)/7_1_global_route.odb: $(FLOW_OUT)/7_1_global_route.inputs
 	$(call run,7_1_global_route,ROUTE_STAGE=global $(OPENROAD) flow/route.tcl)
 
@@ -97,22 +97,34 @@ $(FLOW_OUT)/7_2_route.odb: $(FLOW_OUT)/7_2_route.inputs
 	$(call run,7_2_route,ROUTE_STAGE=detailed $(OPENROAD) flow/route.tcl)
 
 # The router's incremental run can stop on a pin that it finds without an access point inside one of its later
-# windows (DRT-1231; an ECO route of run cts-6 stopped so on a scan flop's SE pin that it had not changed). The step
-# then routes every signal net again from its global route guides, in a session of its own.
+# windows (DRT-1231). Release 1.2's base stopped so in both timing ECO routes, at the scan enables of
+# u_select.g_rank[12].bucket[4] and g_rank[4].count[3], whose cells and neighbours the ECO had not changed (runs/
+# backend_8.rst). The net on each named pin then loses its wires too and the route runs again, up to three times;
+# only then is every signal net routed again from its global route guides, in a session of its own. The step's log
+# names each attempt, so the record shows whether a build used either guard.
 .PHONY: eco-route eco-route-session
 eco-route:
-	@$(MAKE) --no-print-directory eco-route-session || { \
-	    grep -q 'DRT-1231' $(FLOW_LOGS)/$(ECO_STEP).log && \
-	    echo "make: $(ECO_STEP) stopped on DRT-1231, every signal net is routed again" && \
-	    $(MAKE) --no-print-directory eco-route-session ECO_STEP=$(ECO_STEP)_fresh ROUTE_FRESH=1; }
+	@input=$(ROUTE_INPUT); \
+	for attempt in 1 2 3; do \
+	    step=$(ECO_STEP)$$( [ $$attempt -gt 1 ] && echo _retry$$attempt ); \
+	    $(MAKE) --no-print-directory eco-route-session ROUTE_INPUT=$$input ECO_STEP=$$step && exit 0; \
+	    pins=$$(grep -o 'Pin [^ ]* does not have access point' $(FLOW_LOGS)/$$step.log | awk '{print $$2}' | sort -u); \
+	    test -n "$$pins" || exit 1; \
+	    echo "make: $$step stopped on DRT-1231 at $$pins, whose nets are routed again"; \
+	    CLEAR_PINS="$$pins" ROUTE_INPUT=$$input ROUTE_OUTPUT=$(basename $(ROUTE_INPUT))_$$attempt.odb \
+	        $(OPENROAD) flow/clear_nets.tcl || exit 1; \
+	    input=$(basename $(ROUTE_INPUT))_$$attempt.odb; \
+	done; \
+	echo "make: $(ECO_STEP) stopped on DRT-1231 three times, every signal net is routed again"; \
+	$(MAKE) --no-print-directory eco-route-session ROUTE_INPUT=$$input ECO_STEP=$(ECO_STEP)_fresh ROUTE_FRESH=1
 ROUTE_FRESH ?= 0
 eco-route-session:
 	$(call run,$(ECO_STEP),ROUTE_FRESH=$(ROUTE_FRESH) ROUTE_INPUT=$(ROUTE_INPUT) ROUTE_OUTPUT=$(ROUTE_OUTPUT) $(OPENROAD) flow/detail_route.tcl)
 
-# Stage 8 of the release: the functional change in metal only, on the base's final database. The patch is the
+# Stage 8 of a metal-only change (CHANGE_OUT): the functional change in metal only, on the base's final database. The patch is the
 # changed registers' cones from the changed RTL's netlist, mapped onto the spare cells' masters
 # (scripts/eco_patch.py); flow/metal_eco.tcl puts it on the nearest free spares and routes the touched nets again.
-ifeq ($(FLOW_OUT),$(RELEASE_OUT))
+ifeq ($(FLOW_OUT),$(CHANGE_OUT))
 ECO_SPARE_FLOP := $(filter SDF%,$(SPARE_MIX))
 ECO_SPARE_LOGIC := $(filter-out SDF%,$(filter %_ASAP7_75t_L,$(SPARE_MIX)))
 ECO_MAP_LIBS := $(filter-out %_SEQ_LVT_SS_nldm_220123.lib,$(filter %_LVT_SS_nldm_211120.lib.gz %_LVT_SS_nldm_220122.lib.gz,$(SS_LIBS)))
@@ -160,7 +172,7 @@ else
 # Stage 8: timing ECO on the routed database
 eco: $(FLOW_OUT)/8_4_eco.odb
 $(FLOW_OUT)/8_eco.inputs: $(FLOW_OUT)/7_2_route.odb flow/setup.tcl flow/eco.tcl flow/detail_route.tcl flow/extract.tcl flow/backend_common.tcl $(FLOW_SDC) FORCE
-	$(call record,$(filter-out FORCE,$^),$(SS_LIBS) $(FF_LIBS) $(RCX_RULES) $(BACKEND_HOLD_MARGIN_PS) $(FILL_CELLS))
+	$(call record,$(filter-out FORCE,$^),$(SS_LIBS) $(FF_LIBS) $(RCX_RULES) $(BACKEND_HOLD_MARGIN_PS) $(FILL_CELLS) $(SETUP_MARGIN_PS))
 $(FLOW_OUT)/8_eco.odb: $(FLOW_OUT)/8_eco.inputs
 	$(call run,8_1_eco_repair,ECO_ROUND=1 $(OPENROAD) flow/eco.tcl)
 	@if [ -e $(FLOW_OUT)/8_1_eco_repair.odb ]; then \
@@ -169,7 +181,7 @@ $(FLOW_OUT)/8_eco.odb: $(FLOW_OUT)/8_eco.inputs
 
 # Second round on the first round's routes, which moved clock wires and shifted hold by up to 25 ps in run route-3
 $(FLOW_OUT)/8_4_eco.inputs: $(FLOW_OUT)/8_eco.odb flow/setup.tcl flow/eco.tcl flow/detail_route.tcl flow/extract.tcl flow/backend_common.tcl $(FLOW_SDC) FORCE
-	$(call record,$(filter-out FORCE,$^),$(SS_LIBS) $(FF_LIBS) $(RCX_RULES) $(BACKEND_HOLD_MARGIN_PS) $(FILL_CELLS))
+	$(call record,$(filter-out FORCE,$^),$(SS_LIBS) $(FF_LIBS) $(RCX_RULES) $(BACKEND_HOLD_MARGIN_PS) $(FILL_CELLS) $(SETUP_MARGIN_PS))
 $(FLOW_OUT)/8_4_eco.odb: $(FLOW_OUT)/8_4_eco.inputs
 	$(call run,8_3_eco_repair,ECO_ROUND=2 $(OPENROAD) flow/eco.tcl)
 	@if [ -e $(FLOW_OUT)/8_3_eco_repair.odb ]; then \

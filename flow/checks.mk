@@ -27,9 +27,9 @@ own-netlist:
 	    echo "own-netlist: $(NETLIST) is newer than $(DB)"; \
 	fi
 
-# Scan shift through every chain of the netlist. The release's list names the registers of the metal-only change,
-# which sit on spare scan flops off the chains.
-UNSCANNED_LIST ?= $(if $(filter $(RELEASE_OUT),$(FLOW_OUT)),eco/unscanned_registers.txt,)
+# Scan shift through every chain of the netlist. A metal-only change (CHANGE_OUT) lists the registers that it puts
+# on spare scan flops, which sit off the chains.
+UNSCANNED_LIST ?= $(if $(filter $(CHANGE_OUT),$(FLOW_OUT)),eco/unscanned_registers.txt,)
 check-scan-shift:
 	python3 scripts/scan_shift.py $(NETLIST) $(CHECKS_OUT)/scan_shift $(UNSCANNED_LIST)
 

@@ -171,7 +171,7 @@ report_clock_arrivals
 
 # Setup at the slow corner. Hold is repaired once, at global route, since placement estimates missed sign-off's
 # hold by up to 34 ps on one path in a thousand.
-repair_timing -setup -repair_tns 100
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN_PS) -repair_tns 100
 detailed_placement
 check_placement -verbose
 global_connect

@@ -29,8 +29,7 @@ clock-power: $(TT_LIBS)
 	    $(OPENROAD) scripts/clock_power.tcl > $(POWER_REPORT).log 2>&1 || { tail -5 $(POWER_REPORT).log; exit 1; }
 	@cat $(POWER_REPORT)
 
-# The committed picture of the spare clusters (doc/img/spares.png), with those that the release's change used
+# The committed picture of the spare clusters (doc/img/spares.png) of the release's placement
 .PHONY: spare-picture
 spare-picture:
-	python3 scripts/spare_map.py $(BASE_OUT)/reports/5_3_spares.txt doc/img/spares.png \
-	    --used $(RELEASE_OUT)/reports/8_metal_eco_spares.txt
+	python3 scripts/spare_map.py $(FLOW_OUT)/reports/5_3_spares.txt doc/img/spares.png

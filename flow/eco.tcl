@@ -102,7 +102,7 @@ foreach inst [$block getInsts] {
 remove_fillers
 global_route -start_incremental
 repair_design
-repair_timing -setup -repair_tns 100
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN_PS) -repair_tns 100
 repair_timing -hold -hold_margin $::env(BACKEND_HOLD_MARGIN_PS)
 set locked {}
 foreach inst [$block getInsts] {

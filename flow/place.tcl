@@ -29,7 +29,7 @@ report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
 # Setup and hold at the slow and fast corners together
-repair_timing -setup -repair_tns 100
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN_PS) -repair_tns 100
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS)
 detailed_placement
 optimize_mirroring

@@ -36,7 +36,7 @@ if {$stage eq "global"} {
     detailed_placement
     global_route -end_incremental -congestion_report_file [file join $reports 7_1_congestion_design.rpt]
     estimate_parasitics -global_routing
-    repair_timing -setup -repair_tns 100
+    repair_timing -setup -setup_margin $::env(SETUP_MARGIN_PS) -repair_tns 100
 
     # Hold on the global routes' parasitics, read back as SPEF, with placement estimates as the source for new nets.
     # With the global routes as the source, every hold buffer was routed again at once (updateDirtyRoutes under

@@ -135,7 +135,6 @@ module plt_trellis (
   logic         new_index_legal;
   logic         after_p0_legal;
   logic         branch_zero;
-  logic [31:0]  branch_column;
   logic [31:0]  branch_next_column;
   logic         branch_turn;
   logic         branch_word_end;
@@ -146,6 +145,10 @@ module plt_trellis (
   logic [23:0]  path [4];
   logic         state_valid [4];
   logic [31:0]  escape_line [4];
+  logic [31:0]  line_held [4];
+  logic [4:0]   branch_column_index;
+  logic [4:0]   loop_column_index;
+  logic [31:0]  loop_column;
   logic         above_escape [4];
   logic [13:0]  step [4][4];
   logic         candidate [4][4];
@@ -153,11 +156,9 @@ module plt_trellis (
   logic         not_above [4][4][4];
   logic         choose [4][4];
   logic         next_above [4];
-  logic [31:0]  source_line [4][2];
   logic         source_above [4][2];
   logic [23:0]  path_next [4];
   logic         valid_next [4];
-  logic [31:0]  line_next [4];
   logic         above_next [4];
   logic [1:0]   pointer_next [4];
   logic [7:0]   pointer;
@@ -455,7 +456,7 @@ module plt_trellis (
     new_index_legal <= !run_zero & !run_equal;
     after_p0_legal <= !run_zero;
     branch_zero <= run_zero;
-    branch_column <= 32'd1 << run_column;
+    branch_column_index <= run_column;
     branch_next_column <= 32'd1 << run_next_column;
     branch_turn <= run_turn;
     branch_word_end <= run_word_end;
@@ -572,14 +573,41 @@ module plt_trellis (
     return !difference[25];
   endfunction
 
-  // Prepare each predecessor's line and above bit for both kinds of state
-  // Odd states set their column and even states clear it. A turn starts a
-  // line whose above bits are the state's own. A state without a survivor
-  // takes a cleared line, which no later position reads.
+  // Form the survivors' lines one position behind the loop
+  // The loop selects each state's survivor by its cost and carries only the
+  // survivor's above bit. Its line is formed in the next cycle from the
+  // registered back-pointer, the lines held a position earlier and that
+  // position's column, so the survivor select drives the costs and the above
+  // bit alone. Odd states set their column and even states clear it. A state
+  // without a survivor takes a cleared line, which no later position reads.
+  // States 0 and 1 always have a survivor, since state 0 reaches both.
+  assign loop_column = 32'd1 << loop_column_index;
+
+  always_comb begin
+    for (int target = 0; target < 4; target++) begin
+      logic [31:0] held;
+      held = line_held[pointer[2*target +: 2]];
+      if (!state_valid[target]) begin
+        escape_line[target] = '0;
+      end else if (target % 2 == 1) begin
+        escape_line[target] = held | loop_column;
+      end else begin
+        escape_line[target] = held & ~loop_column;
+      end
+    end
+  end
+
+  always_ff @(posedge gated_clk) begin
+    loop_column_index <= branch_column_index;
+    for (int target = 0; target < 4; target++) begin
+      line_held[target] <= escape_line[target];
+    end
+  end
+
+  // Prepare each predecessor's above bit for both kinds of state
+  // A turn starts a line whose above bits are the state's own.
   always_comb begin
     for (int source = 0; source < 4; source++) begin
-      source_line[source][0] = escape_line[source] & ~branch_column;
-      source_line[source][1] = escape_line[source] | branch_column;
       next_above[source] = |(escape_line[source] & branch_next_column);
       source_above[source][0] = !branch_turn & next_above[source];
       source_above[source][1] = branch_turn | next_above[source];
@@ -591,13 +619,11 @@ module plt_trellis (
     for (int target = 0; target < 4; target++) begin
       path_next[target] = '0;
       valid_next[target] = 1'b0;
-      line_next[target] = '0;
       above_next[target] = 1'b0;
       pointer_next[target] = '0;
       for (int source = 0; source < 4; source++) begin
         path_next[target] = path_next[target] | (choose[source][target] ? total[source][target] : 24'd0);
         valid_next[target] = valid_next[target] | candidate[source][target];
-        line_next[target] = line_next[target] | (choose[source][target] ? source_line[source][target % 2] : 32'd0);
         above_next[target] = above_next[target] | (choose[source][target] & source_above[source][target % 2]);
         pointer_next[target] = pointer_next[target] | (choose[source][target] ? 2'(source) : 2'd0);
       end
@@ -608,7 +634,6 @@ module plt_trellis (
   always_ff @(posedge gated_clk) begin
     for (int target = 0; target < 4; target++) begin
       path[target] <= path_next[target];
-      escape_line[target] <= line_next[target];
       above_escape[target] <= above_next[target];
       pointer[2*target +: 2] <= pointer_next[target];
     end

@@ -26,7 +26,8 @@ if {$routed} {
 
 # One line an endpoint whose slack is below the bound: slack, logic depth, startpoint and endpoint.
 # Depth counts the cells on the data path after the startpoint, other than buffers and inverters.
-set bound [expr {$::env(SLACK_BOUND_PS) * 1e-12}]
+# find_timing_paths takes the bound in the Liberty time unit (ps); slacks come back in seconds
+set bound $::env(SLACK_BOUND_PS)
 set ends [find_timing_paths -path_delay max -group_path_count 1000000 -endpoint_path_count 1 -slack_max $bound]
 set handle [open $::env(TIMING_OUT) w]
 puts $handle "# mode $::env(MODE) odb $::env(TIMING_ODB) routed $routed endpoints [llength $ends]"

@@ -1,0 +1,304 @@
+Release 1.3: the 1.0 GHz speed grade
+====================================
+
+Release 1.3 closes the block at a core clock period of 1.000 ns, with every
+other target as in release 1.2, in release 1.2's outline, pins and grid. This
+record holds the analysis that gives each change after RTL freeze its reason,
+the changes with their effect at placement, the runs, and the cause and fix of
+the timing ECO routes' stops on DRT-1231. Times are in ps at SS with 5% OCV,
+33 ps of setup uncertainty and the port budgets of the specification in
+absolute time (500 ps on samples, 555 ps on side information and
+``res_ready``, 445 ps on outputs, 4 ns each way on the ring).
+
+1. Where 1.0 GHz fails on release 1.2
+-------------------------------------
+
+Run timing-10 timed release 1.2 (build route-9, commit 3cabae5) at 1.000 ns
+with the committed constraints of this release: its final database with its
+extracted parasitics and propagated clocks, and its placement
+(``5_2_place.odb`` of the base, the database that the placement stage judges)
+with placement parasitics and ideal clocks, each in the func and mbist modes::
+
+    make timing-groups TIMING_DB=<route-9>/flow/9_final.odb TIMING_SPEF=<route-9>/flow/9_final.spef TIMING_MODE=func
+    make timing-groups TIMING_DB=<route-9>/base/5_2_place.odb TIMING_MODE=func
+
+``scripts/timing_groups.tcl`` lists every endpoint below 0 ps with the
+startpoint and the logic depth (cells other than buffers and inverters) of its
+worst path, and reports each group of ``flow/named_paths.txt`` in full;
+``scripts/timing_groups.py`` groups the endpoints by unit and by start and end
+register groups (bit indices as ``[*]``) and draws the histogram. No repair
+ran at the new period: these are release 1.2's cells and wires.
+
+.. list-table:: Failing endpoints at 1.000 ns (run timing-10)
+   :header-rows: 1
+
+   * - database
+     - mode
+     - failing endpoints
+     - worst
+     - total negative slack
+   * - final, extracted
+     - func
+     - 908
+     - -94.5
+     - -33,520
+   * - final, extracted
+     - mbist
+     - 811
+     - -94.5
+     - -31,021
+   * - placement
+     - func
+     - 706
+     - -97.4
+     - -24,333
+   * - placement
+     - mbist
+     - 642
+     - -97.4
+     - -22,701
+
+Slack histogram of the final database in func (10 ps bins, from -100 ps):
+1, 19, 45, 87, 154, 119, 110, 110, 120, 143 endpoints.
+
+.. list-table:: Failing endpoints by unit, final database, func
+   :header-rows: 1
+
+   * - unit
+     - endpoints
+     - worst
+     - total negative slack
+   * - ``u_mapper``
+     - 89
+     - -94.5
+     - -2,867
+   * - ``u_traceback``
+     - 141
+     - -87.3
+     - -3,568
+   * - ``u_lane_h``
+     - 243
+     - -84.7
+     - -11,659
+   * - ``u_lane_v``
+     - 273
+     - -84.2
+     - -11,569
+   * - ``u_ingest``
+     - 3
+     - -72.8
+     - -173
+   * - ``u_side``
+     - 80
+     - -56.2
+     - -2,623
+   * - ports and top
+     - 65
+     - -55.1
+     - -961
+   * - ``u_select``
+     - 12
+     - -15.4
+     - -82
+   * - ``u_hist_rf0``, ``u_hist_rf1``
+     - 2
+     - -8.8
+     - -17
+
+The groups, final database, func (endpoints, worst slack, logic depth of the
+worst path); mbist has the same core groups without the port paths:
+
+.. list-table::
+   :header-rows: 1
+
+   * - start -> end
+     - endpoints
+     - worst
+     - depth
+   * - ``u_mapper.escape_sample`` -> ``u_mapper.levels``
+     - 30
+     - -94.5
+     - 24
+   * - ``u_traceback.level_group`` -> ``level_next_count``
+     - 3
+     - -87.3
+     - 17
+   * - ``u_lane_h.path`` -> ``u_lane_h.escape_line``
+     - 96
+     - -84.7
+     - 22
+   * - ``u_lane_v.path`` -> ``u_lane_v.path``
+     - 60
+     - -84.2
+     - 23
+   * - ``u_lane_h.path`` -> ``u_lane_h.path``
+     - 63
+     - -82.7
+     - 22
+   * - ``u_lane_v.above_escape`` -> ``u_lane_v.path``
+     - 24
+     - -81.2
+     - 16
+   * - ``u_lane_v.path`` -> ``u_lane_v.escape_line``
+     - 96
+     - -78.8
+     - 22
+   * - ``u_traceback.w1_data`` -> ``u_traceback.w2_levels``
+     - 48
+     - -78.3
+     - 25
+   * - ``u_mapper.g_column.u_column.distance`` -> ``u_mapper.u_tree.quad_distance``
+     - 23
+     - -75.6
+     - 15
+   * - ``smp_valid`` -> ``u_ingest.smp_ready``, ``beat_index``
+     - 3
+     - -72.8
+     - 5
+   * - ``u_lane_h.above_escape`` -> ``path``, ``escape_line``
+     - 52
+     - -72.6
+     - 22
+   * - ``side_valid`` -> the side unit's clock gate copies (enable)
+     - 35
+     - -56.2
+     - 3
+   * - ``u_mapper.position`` -> ``mapper_map_h_wdata``
+     - 3
+     - -55.1
+     - 17
+   * - ``u_lane_h.path`` -> ``end_path``; ``u_lane_v.path`` -> ``end_path``
+     - 33
+     - -52.0
+     - 14
+   * - ``u_schedule.stage_half`` -> ``u_traceback.push_value``
+     - 12
+     - -47.2
+     - 3
+   * - ``u_side.sum_low`` -> ``u_side.g_record.g_cost.cost``
+     - 44
+     - -45.9
+     - 17
+   * - ``u_traceback.g_quantize.u_quantize.scale`` -> ``w2_levels``
+     - 10
+     - -30.6
+     - 24
+   * - ``u_traceback.entry_count`` -> ``entry``
+     - 63
+     - -28.2
+     - 11
+   * - ``res_ready`` -> ``res_data`` registers
+     - 58
+     - -20.0
+     - 3
+   * - ``core_reset`` -> ``side_ready`` (output)
+     - 1
+     - -19.7
+     - 1
+   * - 54 further groups (the worst: ``u_lane_v.path`` -> ``pointer``, -72.4 ps;
+       ``u_lane_h.path`` -> ``above_escape``, -66.2 ps; the lanes' run cost stage
+       from ``index``, -49.9 ps)
+     - 151
+     - -72.4 to -0.4
+     - 1 to 25
+
+The trellis lanes' add-compare-select loop
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The loop over the state costs (``path`` to ``path``) fails by 84.2 ps in the
+vertical lane and 82.7 ps in the horizontal lane on the final database, and by
+80.7 ps on the placement; the survivor lines (``escape_line``) and above-escape
+bits that the same select writes fail by up to 84.7 and 72.6 ps. Its worst
+path on the final database (``u_lane_v.path[3][2]`` to ``path[3][11]``, 23
+cells other than buffers and inverters):
+
+.. list-table::
+   :header-rows: 1
+
+   * - part
+     - ps
+   * - launch clock
+     - 292.6
+   * - state cost register, clock to output (SDFHx1, LVT, fanout 5)
+     - 95.0
+   * - buffer to the 12 comparators and 4 adders of the state (fanout 12)
+     - 56.6
+   * - carry-save layers of the comparison (three XNOR levels)
+     - 130.8
+   * - sign of the difference and survivor select (16 levels of AO21, AO22, AO221, MAJ, OA21 and OA22)
+     - 553.6
+   * - buffer on the survivor select (fanout 11)
+     - 56.8
+   * - survivor multiplexer (OA222, OAI21)
+     - 91.4
+   * - capture clock 1,233.2 - 1,000, less reconvergence 21.4, setup 29.2
+     - (required 1,192.3; arrival 1,276.5)
+
+The comparison's carry chain is mapped as a chain of complex gates: the same
+RTL synthesized alone (the trellis as the top) reaches 585 ps from register to
+register without wires, against 805 ps for the same path in the whole
+design's netlist. ABC maps every path up to the design's longest path in its
+model (1,311 ps: the memory BIST's data background driving the 12 macros'
+write data through one net of 101 loads) and recovers area on all that is
+shorter, so it gives the loop no priority. Synthesizing the trellis and the
+quantizers as modules of their own met their paths with 263 and 148 ps more
+slack without wires, but added 8% of cell area (13,571 against 12,574 um2 after
+synthesis), beyond the utilization budget; it was not taken.
+
+The loop closes in one cycle per sample: in the fresh placement of this
+release's constraints (run place-4 below), the placement stage's own repair
+takes the loop to +1.5 ps with 127 cells given a faster threshold voltage, and
+with a repair margin of 25 ps (place-5) to +24.2 ps. It does not set the speed
+grade.
+
+The mapper's escape path, macro access and ports
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- The mapper's escape path (``escape_sample`` to ``levels``: the three
+  quantizers' 10 x 15 bit products, rounding at bit 13 + period, variable shift
+  and saturation, 24 cells) fails by 94.5 ps on the final database and 54.4 ps
+  on the placement. Its launch register drives 10 loads through a BUFx2 (123 +
+  61 ps before the first gate) and its last gate a 17.4 fF wire to the
+  ``levels`` register (50 ps). The traceback's quantizers (``w1_data`` to
+  ``w2_levels``, 25 cells) fail by 78.3 ps.
+- Macro access: into the macros the worst is ``u_hist.forward_two`` to the
+  histogram register files' inputs, -8.8 ps (2 endpoints) in func and mbist;
+  out of the macros the worst is ``u_map_v0`` to ``bist_fail_mask``, +58.6 ps.
+  On the placement, macro inputs have +2.1 ps and outputs +106.5 ps.
+- Ports against their budgets, final database, func: samples (500 ps) -72.8
+  ps at ``smp_valid`` to ``u_ingest.smp_ready``, whose input net runs 22.8 fF
+  to its first buffer (94.7 ps) and reaches the register through two
+  placement buffers; side information (555 ps) -56.2 ps at ``side_valid`` to
+  the enables of the side unit's 35 clock gate copies, whose clock arrives
+  about 30 ps before the registers' mean, from which the budget counts;
+  ``res_ready`` (555 ps) -20.0 ps to the 58 result registers that it enables;
+  outputs (445 ps) -19.7 ps at ``side_ready``, which the synchronized core
+  reset forces low; ``res_data`` +316 ps, ``res_valid`` +78.4 ps; the ring
+  (4 ns) +5,327 ps or more. In mbist the data ports are closed and the ring and
+  macro paths are as in func.
+
+What each group needs
+~~~~~~~~~~~~~~~~~~~~~
+
+Run place-4 placed this release's constraints on the RTL of release 1.2 with
+its own repair and nothing else: before repair 355 endpoints failed (worst
+-76.7 ps), after it none (worst +1.5 ps), for 156 resized cells (127 to a
+faster threshold voltage) and 34 buffers. Every group of timing-10 is met
+there, so none needs a pipeline cut or work moved to an earlier stage:
+
+- the trellis loop and what its select writes: a restructure that takes the
+  32-bit survivor lines out of the select's fanout (change 1 below), then
+  cell-level repair and threshold voltage;
+- the quantizers of the mapper and the traceback, the traceback's level
+  lookup, the mapper's distance tree, the side unit's cost sums, the
+  schedule's half select to the lanes and the traceback, the macro inputs:
+  cell-level repair and threshold voltage alone (place-4: +1.7, +8.5, +7.9,
+  met, +4.5, +7.8 and +10.5 ps after repair);
+- the port paths: placement and the clock tree; after repair place-4 has
+  ``smp_valid`` at +10.6 ps and ``res_ready`` at +18.9 ps with ideal clocks,
+  and the clock gate enables from ``side_valid`` are judged with the tree
+  (run cts-9 below).
+
+The bar for the placement is +10 ps at SS with no failing endpoint (SG-3):
+place-4's +1.5 ps misses it, so every timing repair of the flow now works to a
+margin (change 2).

@@ -6,10 +6,43 @@ of a VVC screen-content encoder. For each 4:4:4, 10-bit coding unit of 8x8 to
 every sample to its nearest entry or to escape, searches both traverse scans
 with a four-state trellis priced by CABAC bin costs, and returns the cheaper
 scan's palette, runs, indices, escape levels, updated predictor and cost. The
-block is built flat in ASAP7 at 900 MHz with twelve SRAM macros and its own
-power grid up to M9.
+block is built flat in ASAP7 with twelve SRAM macros and its own power grid up
+to M9: release 1.2 at 900 MHz, and release 1.3, the 1.0 GHz speed grade, in
+work on this branch.
 
 ![Routed layout](doc/img/routed.png)
+
+## Release 1.3 (in work): the 1.0 GHz speed grade
+
+Release 1.3 is to close the block at a core clock period of 1.000 ns with
+every other target as in release 1.2, in the same outline, pins, grid and bump
+pattern, so that it replaces release 1.2 without a change to the chip's
+floorplan. Release 1.2 stays the 900 MHz part and is rebuilt from its commit
+(below). The sources on this branch are release 1.3's: `design.json` and the
+SDC set `core_clk` to 1.000 ns, the locked limits carry the macro power
+estimates at 1.0 GHz, and the release is a fresh implementation of the current
+RTL (STATUS bit 4 included) in `build/flow`, with the spare stage on its own
+placement. Nothing of release 1.3 is signed off yet; the record is
+[runs/backend_8.rst](runs/backend_8.rst).
+
+- Analysis (run timing-10): release 1.2 at 1.000 ns has 908 failing endpoints
+  after extraction (worst -94.5 ps, the mapper's quantizers; the trellis
+  loop -84.2 ps) and 706 at placement. A fresh placement at 1.000 ns meets
+  every group with the placement stage's own repair (run place-4, +1.5 ps);
+  the trellis loop closes in one cycle per sample and does not set the speed
+  grade.
+- Changes: the trellis lanes form the survivors' escape lines a position
+  behind the add-compare-select loop, so that the survivor select drives the
+  costs and the above bit alone (10 more flops a lane); every timing repair
+  works to a setup margin (`SETUP_MARGIN_PS`); the timing ECO routes answer
+  DRT-1231 by routing the named pins' nets again before they fall back to
+  routing every net again.
+- Sign-off's `[frozen]` check starts from release 1.2's die area, rows, macros
+  and pins (`signoff/release_1_2_outline.def`, written by
+  `scripts/frozen_start.py` from route-9's final DEF) and keeps `pins`,
+  `pin_order`, `outline` and `ports`.
+- Power targets at 1.0 GHz (`make check-power`): clock network at most 8.67
+  mW, the block at most 37.7 mW; the check fails on both bad inputs.
 
 ## Release 1.2
 
@@ -121,6 +154,9 @@ differ. The base's are in [runs/backend_7.rst](runs/backend_7.rst).
 | memory BIST faults | each macro | 24 planted faults, each failing the mbist run with its macro named (`faults` passes) | signoff-8 |
 
 ## Status
+
+This section is release 1.2's, whose figures are at 900 MHz; release 1.3's
+state is in its section above.
 
 The block is signed off at release 1.2 on build route-9 (signoff-9, `SIGNOFF
 PASS`; release bars release-9, `SIGNOFF PASS`), as on the byte-identical build
