@@ -167,3 +167,72 @@ Findings
      - bench assertion that the port handshake outputs change only at clock
        edges (``test=reset_core``), the setup check on the reset flops'
        paths at sign-off
+
+Speed grade findings (1.0 GHz)
+------------------------------
+
+The plan for the 1.0 GHz speed grade (release 1.3) was reviewed against the
+requirements, the locked limits and release 1.2's records for budget and limit
+faults. The last column names the run that covers each finding; a finding
+whose run has not passed on release 1.3's build is marked open.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 10 34 30 20
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - SG-1
+     - serious
+     - The SDC moves to 1.000 ns while ``design.json`` keeps ``core_clk`` at
+       1.111 ns: sign-off then simulates the bench, the gate-level runs and
+       the power workload at 1.111 ns, and an SDC left at 1.111 ns would pass.
+     - ``design.json`` sets ``period_ns`` and ``target_ns`` of ``core_clk`` to
+       1.000, so sign-off holds the SDC to the grade's period and simulates
+       at it.
+     - sign-off figure ``period_ns`` = 1.000 in the release run and its
+       ``sdc`` check (open: no release 1.3 sign-off run yet)
+   * - SG-2
+     - serious
+     - Release 1.2 timed at 1.0 GHz gives about 34.5 mW with 900 MHz macro
+       estimates, over the power check's 33.1 mW, while looser caps than
+       release 1.1's scaled by frequency had no reason.
+     - The locked limits carry the macro estimates scaled to 1.0 GHz; the
+       power check holds the clock network to 8.67 mW (7.8 x 1.111) and the
+       block to 37.7 mW (33.1 x 1.111 = 36.8, plus 0.9 mW for the registers
+       and sizing that the speed needs).
+     - ``check-power`` on the release build, and ``check-power-bad``, which
+       fails on release 1.0.1's clock power and on a written case over the
+       total (the bad inputs pass; open on the release build)
+   * - SG-3
+     - serious
+     - A change accepted at -50 ps placed lands near -50 ps routed: routed
+       setup followed placed setup within about 10 ps in the records, and the
+       propagated tree cost the worst path 27 ps.
+     - Placed setup at SS at least +10 ps with ideal clocks and no failing
+       endpoint, after the placement stage's repair, before the first routed
+       run.
+     - runs place-4, place-5 and place-6 in ``runs/backend_8.rst``: place-6,
+       on the changed RTL, +25.6 ps with no failing endpoint
+   * - SG-4
+     - serious
+     - ``[frozen]`` keeps release 1.2's base database and ``base_layers``: a
+       fresh build has no base, and deleting the entry leaves pins, pin order,
+       outline and ports unchecked.
+     - ``[frozen]`` starts from release 1.2's die area, rows, macros and
+       pins, written as a DEF by ``scripts/frozen_start.py`` from route-9's
+       final DEF (sign-off reads no start without a cell), and keeps
+       ``pins``, ``pin_order``, ``outline`` and ``ports``.
+     - sign-off ``frozen`` on the release (passed 4 of 4 against release 1.2's
+       own build; open on release 1.3's build)
+   * - SG-5
+     - serious
+     - Sign-off adds the 900 MHz macro estimates at any period, 1.74 mW (11%)
+       low at 1.0 GHz, so the IR figure and report would carry 900 MHz macro
+       current.
+     - As SG-2: the limits carry the estimates scaled to 1.0 GHz.
+     - sign-off ``power`` and IR figures and the IR report of the release run
+       (open)

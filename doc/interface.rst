@@ -13,7 +13,7 @@ Ports
 =================== ====== ===== ============ ==========================================
 port                dir    width clock        use
 =================== ====== ===== ============ ==========================================
-``core_clk``        in     1                  core clock, 1.111 ns
+``core_clk``        in     1                  core clock, 1.000 ns (1.111 ns in the 900 MHz grade)
 ``core_rst_n``      in     1     async        core reset, active low
 ``ring_clk``        in     1                  ring clock, 10 ns, asynchronous to the core
 ``ring_rst_n``      in     1     async        ring reset, active low

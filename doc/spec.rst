@@ -7,7 +7,8 @@ engine of a VVC screen-content encoder. For each coding unit (CU) of 4:4:4,
 maps every sample to its nearest palette entry or to escape, and searches both
 traverse scans with a four-state trellis that prices every choice by CABAC bin
 cost. It returns the cheaper scan's palette, run types, indices, escape levels,
-updated predictor and cost. The block is built flat in ASAP7 at 900 MHz.
+updated predictor and cost. The block is built flat in ASAP7, in two speed grades
+that share one layout plan: 900 MHz (release 1.2) and 1.0 GHz (release 1.3).
 
 This document defines the function bit for bit, the pipeline and its budgets,
 the memories, clocks, resets and test modes. What is seen at the ports and
@@ -360,7 +361,8 @@ figures that rest on it are estimates.
 Clocks and resets
 -----------------
 
-``core_clk`` (1.111 ns) drives everything but the ring node, which runs on
+``core_clk`` (1.000 ns; 1.111 ns in the 900 MHz grade) drives everything but the
+ring node, which runs on
 ``ring_clk`` (10 ns). The two are asynchronous. ``core_rst_n`` and
 ``ring_rst_n`` are active low. Each passes a reset synchronizer with
 asynchronous assertion and synchronous release, then two ordinary flops, so that

@@ -482,3 +482,69 @@ taps and fill. A record of each run is in the file named in the last column.
      - 100,338
      - 267 x 178
      - ``backend_7.rst``
+   * - timing-10
+     - route-9's final database and placement (release 1.2, 3cabae5) timed with this release's SDC at 1.000 ns
+     - analysis only, no repair: func and mbist
+     - -94.5 (final); -97.4 (placement)
+     - -33,520 (final, func)
+     -
+     -
+     -
+     - 100,338
+     - 267 x 178
+     - ``backend_8.rst``
+   * - place-4
+     - release 1.2's RTL, 5135bc0's flow without a setup margin, at 1.000 ns
+     - placement
+     - +1.5
+     - 0
+     - +9.4
+     - not run
+     - not run
+     - 97,153
+     - 267 x 178
+     - ``backend_8.rst``
+   * - place-5
+     - as place-4, repair margin 25 ps
+     - placement
+     - +24.2
+     - 0
+     - +9.4
+     - not run
+     - not run
+     - 97,254
+     - 267 x 178
+     - ``backend_8.rst``
+   * - cts-9
+     - place-5's placement
+     - clock trees
+     - -34.0
+     - -1,790
+     - -25.1 (before route repair)
+     - not run
+     - not run
+     -
+     - 267 x 178
+     - ``backend_8.rst``
+   * - grt-9
+     - cts-9's trees
+     - global route
+     - -53.9
+     - -3,255
+     - met
+     - extra iterations
+     - not run
+     -
+     - 267 x 178
+     - ``backend_8.rst``
+   * - place-6
+     - 5135bc0 (survivor lines behind the loop), repair margin 25 ps
+     - placement
+     - +25.6
+     - 0
+     - +9.7
+     - not run
+     - not run
+     - 97,192
+     - 267 x 178
+     - ``backend_8.rst``

@@ -302,3 +302,112 @@ there, so none needs a pipeline cut or work moved to an earlier stage:
 The bar for the placement is +10 ps at SS with no failing endpoint (SG-3):
 place-4's +1.5 ps misses it, so every timing repair of the flow now works to a
 margin (change 2).
+
+2. Changes after RTL freeze, judged at placement
+------------------------------------------------
+
+Run place-4 placed the RTL of release 1.2 with this release's constraints
+(synthesis at 1.000 ns, SDC at 1.000 ns), and nothing else changed. Before its
+repair 355 endpoints failed (worst -76.7 ps at ``u_mapper.levels``); the
+repair resized 156 cells (127 to a faster threshold voltage) and added 34
+buffers and left the worst at +1.5 ps, SLVT 9.0% of the standard cells.
+Place-4 misses the bar of +10 ps.
+
+Run place-5 repeated place-4's repair from the same global placement with a
+setup margin of 25 ps: 662 endpoints were repaired (1,029 cells resized, 862
+of them to a faster threshold voltage, 125 buffers, 7 clones, +0.1% of area),
+and the worst setup at SS after legalization and hold repair is +24.2 ps,
+SLVT 9.7%. Its clock tree and global route (runs cts-9 and grt-9, same RTL and
+flow) show where the placement's slack goes once the clocks propagate and the
+wires follow the global routes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - stage
+     - setup at SS before repair
+     - after repair
+     - failing endpoints after repair
+     - worst endpoint
+   * - place-5
+     - placement, ideal clocks
+     - -76.7
+     - +24.2
+     - 0
+     - ``u_lane_v.path``
+   * - cts-9
+     - clock trees, propagated
+     - -566.1 (the mapper's clock gate enables before the copies' enables were repaired)
+     - -34.0
+     - 617
+     - ``u_lane_v.escape_line[0][12]`` from ``above_escape[2]``
+   * - grt-9
+     - global route
+     - -66.9
+     - -53.9
+     - 862
+     - ``u_mapper.levels``
+
+In cts-9 the worst path is the trellis loop into a survivor line: its launch
+register is clocked at 368.3 ps and its capture register at 310.8 ps, two
+copies of the lane's clock gate apart (36.7 ps of it returned as reconvergence
+pessimism). In grt-9 the mapper's quantizers are the worst, and the repair
+ends 53.9 ps short. RTL of release 1.2 and cell-level repair alone do not
+reach the bar after the clock tree.
+
+Change 1: survivor lines formed a position behind the loop (trellis)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Path group: the trellis lanes' add-compare-select loop, ``path`` and
+``above_escape`` to ``path``, ``escape_line``, ``above_escape`` and
+``pointer`` (timing-10: 591 failing endpoints in the two lanes, -84.7 ps at
+the worst; cts-9's worst path).
+
+Each survivor select (``choose``) drove the state cost (24 bits), the
+above-escape bit, the back-pointer and the survivor's 32-bit escape line,
+about 59 loads, through two buffer levels before the multiplexers. The line
+is read only for the above-escape bit of the next position. The lanes now
+hold the lines of the position before last (``line_held``) and form the
+current survivors' lines in the next cycle from the registered back-pointer
+(``pointer``), the held lines and that position's column
+(``loop_column_index``): every line bit is then a 4-to-1 multiplexer on
+registers, off the loop. The above-escape bit of the next position is read
+from the formed lines as before. The function is cycle for cycle the same:
+states 0 and 1 always have a survivor (state 0 reaches both), and a state
+without one still takes a cleared line. Registers: the 128 line flops of a
+lane stay (renamed ``line_held``), 5 + 5 column flops are added, and the
+32-bit one-hot column register of the branch stage goes, so each lane adds 10
+flops (20 in all) and loses 32.
+
+Bench: the eleven runs pass on the changed RTL (15 of 15 items; the
+throughput figures, 1,883 and 518 cycles at 1.000 ns, equal those of the RTL
+without the change at the same period, since the ring's handshakes are timed
+in ring clock cycles).
+
+Effect at placement, run place-6 (the changed RTL, repair margin 25 ps, same
+flow as place-5): before repair 191 endpoints failed (worst -45.8 ps, against
+355 and -76.7 ps in place-4), the repair resized 104 cells and added 44
+buffers (place-5: 1,029 and 125), and the worst setup after legalization and
+hold repair is +25.6 ps with no failing endpoint (hold +9.7 ps at FF), SLVT
+9.2%. The loop's groups are at +25.6 ps (``u_lane_h.path`` to ``path``) and
++29.1 ps (``u_lane_v.above_escape`` to ``path``), and the survivor lines are
+off the list of the 183 endpoints below +40 ps.
+
+The flat synthesis moves paths that a change does not touch: without wires,
+the loop's worst path has 204.9 ps of slack in place-6's netlist against 149.2
+ps in place-4's, but the mapper's quantizers, which the change does not touch,
+also moved, from 142.0 to 183.1 ps. A trial that also folded the quantizers'
+rounding into their products' sums moved the loop back to 96.3 ps and the
+quantizers to 79.2 ps without wires, so it was not taken. The part of
+place-6's gain that belongs to change 1 alone is therefore not separable from
+the synthesis' variation; what the change removes for certain is the 256 line
+endpoints and about half of the select's loads.
+
+Change 2: every timing repair works to a setup margin
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``SETUP_MARGIN_PS`` is passed to ``repair_timing -setup`` in the placement,
+clock tree, global route and ECO stages. Place-4 against place-5 shows its
+cost at placement: +0.1% of area and 735 more cells at a faster threshold
+voltage (SLVT 9.0 to 9.7%).

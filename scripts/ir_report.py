@@ -675,14 +675,17 @@ def main():
             f"which Liberty does not carry.")
     add("")
     estimate_total = sum(macro[2] for macro in macros)
+    period = figures.get("period_ns")
+    clock = f"the run's period of {period:.3f} ns" if isinstance(period, (int, float)) else "the run's clock"
     add(f"The macros' Liberty carries no internal power or leakage, so each instance is given the specification's "
-        f"estimate at 900 MHz, and only the switching of its pins comes from the run. The estimates add up to "
-        f"{estimate_total:.1f} mW, and the pins add {sum(macro[3] for macro in macros) * 1e3:.1f} uW.")
+        f"estimate at 900 MHz scaled by frequency to {clock}, as the locked limits state it, and only the switching "
+        f"of its pins comes from the run. The estimates add up to "
+        f"{estimate_total:.2f} mW, and the pins add {sum(macro[3] for macro in macros) * 1e3:.1f} uW.")
     add("")
     add(table(["instance", "macro", "estimate (mW)", "pins (uW)", "in the run (mW)"],
-              [[f"``{instance.split('.')[0]}``", master, f"{estimate:.1f}", f"{liberty * 1e3:.2f}",
+              [[f"``{instance.split('.')[0]}``", master, f"{estimate:.3f}", f"{liberty * 1e3:.2f}",
                 f"{estimate + liberty:.3f}"] for instance, master, estimate, liberty in macros]
-              + [["total", "", f"{estimate_total:.1f}", f"{sum(macro[3] for macro in macros) * 1e3:.2f}",
+              + [["total", "", f"{estimate_total:.3f}", f"{sum(macro[3] for macro in macros) * 1e3:.2f}",
                   f"{estimate_total + sum(macro[3] for macro in macros):.3f}"]]))
     add("")
 
