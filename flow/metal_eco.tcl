@@ -315,8 +315,9 @@ foreach {side scene} {max ss min ff} {
     set name [expr {$side eq "max" ? "setup" : "hold"}]
     foreach pin $endpoints {
         set path [lindex [find_timing_paths -path_delay $side -scenes $scene -to $pin] 0]
+        # get_property gives the slack in the Liberty time unit, ps
         puts [format "metal_eco: %s slack at %s to %s %.1f ps" $name $scene [get_full_name $pin] \
-            [expr {[get_property $path slack] * 1e12}]]
+            [get_property $path slack]]
     }
     report_checks -path_delay $side -scenes $scene -to $endpoints -group_path_count 2 -fields {fanout cap slew} \
         -digits 1 > [file join $reports 8_metal_eco_$name.txt]
