@@ -17,6 +17,29 @@ naming the sign-off run or build that made it:
 - Timing models against the block (in the run records): the hand-off timing
   models compared with the block's own timing.
 
+Speed grades
+------------
+
+The block comes in two speed grades with one outline, one pin placement and
+order, one grid and one bump pattern, so that either fits the same place in
+the chip's floorplan:
+
+- Release 1.3, the 1.0 GHz grade: ``core_clk`` at 1.000 ns.
+- Release 1.2, the 900 MHz grade: ``core_clk`` at 1.111 ns. It is rebuilt
+  from its commit with ``git checkout 3cabae5 && make signoff``.
+
+Between the two, nothing changes at the pins: the same ports in the same
+places on the same layers, the same power pins and straps. What the chip sees
+change is the timing model (the hand-off Liberty at SS, TT and FF of each
+grade, for its period), the clock insertion delays of the new tree, the
+layout inside the outline and, with the macro estimates scaled by frequency,
+the power. The port budgets are the same in absolute time in both grades
+(500 ps on samples, 555 ps on side information and ``res_ready``, 445 ps on
+outputs), so at 1.0 GHz the chip has 111 ps less of each cycle outside those
+budgets. Sign-off's ``frozen`` check compares release 1.3's final layout with
+release 1.2's die area, core rows, macros and pins
+(``signoff/release_1_2_outline.def``).
+
 Outline and pins
 ----------------
 
@@ -54,8 +77,8 @@ the supply, so the chip's budget must be shared between the levels.
 Clocks and timing
 -----------------
 
-``core_clk`` runs at 1.111 ns and ``ring_clk`` at 10 ns, asynchronous to each
-other. Each clock enters on the south edge and reaches the registers through
+``core_clk`` runs at 1.000 ns (1.111 ns in the 900 MHz grade) and ``ring_clk``
+at 10 ns, asynchronous to each other. Each clock enters on the south edge and reaches the registers through
 the block's own tree, so the chip sees an insertion delay at every corner. The
 specification caps it at 350 ps at SS, with at most 80 ps of skew and the port
 registers within 50 ps of the mean arrival.
@@ -159,17 +182,25 @@ the tie cell and net ``spare_NNN_tie`` and ``spare_NNN_tie_net``.
 The clusters stand on a 30 um grid over the core, and on a 15 um grid where
 the register ring, its ring node, the schedule and the control registers of
 the side and traceback units sit. Grid points on a macro or in the most
-crowded tenth of the core's 10 um tiles are left out. The picture below shows
-them, with the clusters that release 1.2's change used in black:
+crowded tenth of the core's 10 um tiles are left out. Release 1.3 places them
+on its own placement (71 clusters in its build); the picture below shows
+release 1.2's 68, with the clusters that release 1.2's change used in black:
 
 .. image:: img/spares.png
    :alt: Spare clusters on the core, dense regions outlined in green, crowded
          tiles in orange
 
-A metal-only change is made by ``make signoff`` (or ``make handoff``): the base
-layout is built from its own sources in ``build/base/``, and the release in
-``build/flow/`` is the base's final database with the change applied. To make
-the next change:
+A metal-only change is made by ``make signoff-change``: the base layout is
+built from its own sources in ``build/base/``, and the change in
+``build/change/`` is the base's final database with the change applied
+(``flow/metal_eco.tcl``, stage 8 of a build in ``build/change/``). Release
+1.2 was built so; release 1.3 is a fresh implementation, and its ``make
+signoff`` runs no change stage. The base's sources are checked against
+``eco/base_sources.sha256``, which holds release 1.1's RTL for release 1.2's
+change; a change on release 1.3's spares starts by writing the hashes of
+release 1.3's RTL there. Sign-off's ``[frozen]`` entry for a change names the
+base's final database and keeps ``base_layers`` as well. To make the next
+change:
 
 1. Change the RTL and add its test. Write the diff of the RTL against the
    base's RTL, which is release 1.1's, into ``eco/status_mixed.diff``
@@ -180,7 +211,7 @@ the next change:
    base.
 2. List any register that the change adds, and that therefore sits off the
    scan chains, in ``eco/unscanned_registers.txt``.
-3. Run ``make signoff``. ``scripts/eco_patch.py`` takes the cones of the
+3. Run ``make signoff-change``. ``scripts/eco_patch.py`` takes the cones of the
    registers that the change adds or that read an added register from the
    changed RTL's netlist and maps them onto the spare masters, and
    ``flow/metal_eco.tcl`` puts each patch cell on the nearest free spare,
@@ -190,7 +221,7 @@ the next change:
 After release 1.2's change, these spares are left free:
 
 =========== ======== ===== ====
-cell        in total used left
+cell        total    used  left
 =========== ======== ===== ====
 ``SDFHx1``  136      1     135
 ``NAND2x1`` 136      4     132
@@ -222,19 +253,20 @@ layout        ``.gds``                   KLayout, streamed from the final DEF wi
 abstract      ``.lef``                   OpenROAD's abstract writer, on the final database
 netlists      ``.v``, ``.pg.v``          the final database, without and with supply pins,
                                          and without fill, decap and tap cells in the first
-parasitics    ``.ss.spef``, ``.ff.spef`` extraction of the final database with the kit's one RC
-                                         set, so both files are the same
-constraints   ``.sdc``                   the functional mode as the final stage read it,
-                                         written back by OpenROAD
-timing models ``.ss.lib``, ``.ff.lib``   OpenSTA's model writer, each corner in an OpenROAD
-                                         session of its own
+parasitics    ``.ss.spef``,              extraction of the final database with the kit's one RC
+              ``.tt.spef``, ``.ff.spef`` set, so the three files are the same
+constraints   ``.func.sdc``,             each mode as the final stage reads it, with the tree's
+              ``.scan_shift.sdc``,       latencies resolved, written back by OpenROAD
+              ``.mbist.sdc``
+timing models ``.ss.lib``, ``.tt.lib``,  OpenSTA's model writer, each corner in an OpenROAD
+              ``.ff.lib``                session of its own
 database      ``.odb``, ``.def``         the final stage
 ============= ========================== ====================================================
 
 Each timing model is written in a session with one corner loaded, from the
 functional constraints without the ports' driving cells, since a model written
 with several corners loaded took the slow corner's clock-to-output into the
-fast one. The models have no TT corner.
+fast one.
 
 Estimates
 ---------
@@ -246,9 +278,10 @@ estimates until the memory compiler's views replace them:
   one, which the constraints derate by 10% instead of 5%, so every path
   through a macro is an estimate at SS and FF.
 - The macros' Liberty carries no internal power or leakage. The power and the
-  IR drop take the specification's estimate for each instance instead: 1.8 mW
-  for a 256x128 RAM, 1.0 mW for a 128x64, and 0.6 mW for a 256x32 or 64x64,
-  15.6 mW for the twelve.
+  IR drop take the specification's estimate for each instance instead: at 900
+  MHz 1.8 mW for a 256x128 RAM, 1.0 mW for a 128x64, and 0.6 mW for a 256x32 or
+  64x64, 15.6 mW for the twelve; at 1.0 GHz the same scaled by frequency,
+  2.000, 1.111 and 0.667 mW, 17.4 mW for the twelve.
 - The macros are empty cells in the GDS, named as in their LEF:
   ``fakeram_256x128``, ``fakeram7_256x32``, ``fakeram7_128x64``,
   ``fakeregfile_128x64`` and ``fakeregfile_64x64``. You must replace them by
