@@ -67,8 +67,10 @@ TAP_CELL := TAPCELL_ASAP7_75t_L
 SCAN_CELL := SDFHx1_ASAP7_75t_L
 SCAN_OUT_GATE := AND2x2_ASAP7_75t_L
 HOLD_MARGIN_PS := 10
-# Setup margin of every timing repair (placement, clock trees, global route, ECO)
-SETUP_MARGIN_PS ?= 0
+# Setup margin of every timing repair (placement, clock trees, global route, ECO). At 1.000 ns the placement
+# stage's repair without a margin left +1.5 ps (run place-4), short of the +10 ps that the placement must show with
+# ideal clocks before routing, and the tree and the global routes take more (runs cts-9 and grt-9).
+SETUP_MARGIN_PS ?= 25
 PLACE_DENSITY := 0.60
 GPL_TIMING_DRIVEN ?= 1
 TREE_BUFFER := BUFx4f_ASAP7_75t_L
