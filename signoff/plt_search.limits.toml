@@ -14,12 +14,13 @@ ir_drop_pct = 2.4
 top_layer = "M7"
 
 [power]
-# macro estimates at 900 MHz
-macro_mw.fakeram_256x128 = 1.8
-macro_mw.fakeram7_128x64 = 1.0
-macro_mw.fakeregfile_128x64 = 1.0
-macro_mw.fakeram7_256x32 = 0.6
-macro_mw.fakeregfile_64x64 = 0.6
+# macro estimates of the specification (1.8 mW for a 256x128, 1.0 for a 128x64, 0.6 for a 256x32 or 64x64, at 900 MHz),
+# scaled by frequency to the 1.0 GHz speed grade (x 1.111); an over-estimate for any slower part
+macro_mw.fakeram_256x128 = 2.000
+macro_mw.fakeram7_128x64 = 1.111
+macro_mw.fakeregfile_128x64 = 1.111
+macro_mw.fakeram7_256x32 = 0.667
+macro_mw.fakeregfile_64x64 = 0.667
 
 [timing]
 # longest bound on a clock-domain crossing or an asynchronous input
