@@ -548,3 +548,25 @@ taps and fill. A record of each run is in the file named in the last column.
      - 97,192
      - 267 x 178
      - ``backend_8.rst``
+   * - route-10
+     - 5135bc0's RTL and flow, repair margin 25 ps, built in its own folder
+     - full flow to the hand-off views; ECO round 1's route retried after DRT-1231
+     - +16.2 (extracted, sign-off)
+     - 0
+     - +1.3 (extracted, sign-off)
+     - 0
+     - 0
+     - 102,894 placed
+     - 267 x 178
+     - ``backend_8.rst``
+   * - signoff-10
+     - route-10
+     - full sign-off, SIGNOFF PASS (30 checks; frozen against release 1.2's outline and pins); hold at FF under the release's +2 ps
+     - +16.2
+     - 0
+     - +1.3
+     - 0
+     - 0
+     - 102,894 placed
+     - 267 x 178
+     - ``backend_8.rst``

@@ -411,3 +411,162 @@ Change 2: every timing repair works to a setup margin
 clock tree, global route and ECO stages. Place-4 against place-5 shows its
 cost at placement: +0.1% of area and 735 more cells at a faster threshold
 voltage (SLVT 9.0 to 9.7%).
+
+3. The timing ECO routes' stops on DRT-1231
+-------------------------------------------
+
+In release 1.2's builds route-8 and route-9, both timing ECO routes of the
+base stopped about a fifth of the way into the router's first iteration with
+``DRT-1231 Pin ... does not have access point``: round 1 at
+``u_select.g_rank[12].bucket[4]/SE``, round 2 at
+``u_select.g_rank[4].count[3]/SE``. Each then routed every signal net again
+from its guides (route-9: 47 and 45 minutes, 56 and 53 with the failed try).
+What route-9's databases show (``7_2_route.odb`` against ``8_1_eco_repair.odb``,
+and ``8_3_eco_repair.odb``):
+
+- Both flops are SDFHx1 at x = 14.742 um (one R0, one MX), whose SE pin is an
+  M2 bar along the cell's lower edge. Neither flop moved, changed master or
+  lost a neighbour: every instance within 3 um east and west and one row up
+  and down is the same master at the same place and orientation before and
+  after the ECO (the fill cells are taken out and put back in the same
+  places).
+- None of the nets on the two flops (scan enable, scan input, data, clock,
+  output) had its wires destroyed by the ECO: each still has its routed wire
+  in the repaired database. The scan enable nets are leaf nets of the scan
+  enable tree (``scan_en_tree_cts_0_333_net``, ``_327_net``, 16 and 17 pins).
+- The router's pin access step found access points for every standard-cell
+  pin (``#stdCellPinNoAp = 0`` in the ECO route's log); the stop comes later,
+  inside a routing window of the first iteration.
+
+So the ECO put nothing next to the pins or on their nets; the pins lose their
+access inside the router's incremental run, where the existing wires of
+untouched nets are in place. Why the router's window finds no usable access
+point for these two pins was not found. The fix answers what the run can
+control: the timing ECO's route now takes the nets on the named pins out too
+and runs again, up to three times (``eco-route`` in ``flow/backend.mk``, with
+``flow/clear_nets.tcl``, as the metal-only change's route already did); only
+after three stops does it route every signal net again from the guides, and
+that fallback stays as a guard. Each attempt has its own log and line in the
+stage times, so a build's record shows whether it used either.
+
+4. Run route-10: the first build of release 1.3
+-----------------------------------------------
+
+Route-10 built commit 5135bc0's RTL and flow with a repair margin of 25 ps
+(the default from 299e990 on) in its own folder, stage by stage from synthesis
+(``make FLOW_OUT=build/expB SETUP_MARGIN_PS=25 place``, then ``handoff``); its
+placement is place-6. The global route stage ran twice: its first session was
+stopped from outside after 142 s, and make ran it again from the clock tree's
+database. Setup at SS and hold at FF, in ps, as each stage's own report gives
+them (the stages report the worst negative slack, 0.0 where none is negative;
+the positive figures are from their path reports):
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - setup before repair
+     - setup after repair
+     - hold after the stage
+     - cells added
+   * - placement (ideal clocks)
+     - -45.8
+     - +25.6
+     - +9.7
+     - 44 buffers, 104 resized; 308 hold buffers
+   * - spares
+     -
+     -
+     -
+     - 71 clusters, 994 cells (0.91% of the standard-cell area)
+   * - clock trees (propagated)
+     - -488.6 (clock gate enables before their copies' repair)
+     - +24.4
+     - -25.5 (repaired at global route)
+     - 257 buffers, 929 resized, 8 clones
+   * - global route
+     - -27.4
+     - +3.2
+     - met
+     - 342 buffers, 1,282 resized; 1,854 hold buffers
+   * - detailed route, extracted (ECO round 1 input)
+     - +25.1
+     - +25.1
+     - -2.0
+     - 146 (hold), 275 nets routed again
+   * - ECO round 2
+     - +25.1
+     - +25.1
+     - -3.0
+     - 18 (hold), 35 nets routed again
+
+The detailed route took 55 minutes (3,272 s) and ended with no violation.
+ECO round 1's route stopped on DRT-1231 at ``u_traceback.escape_flag[27][27]/SE``
+after 13 minutes, again the SE pin of an SDFHx1 on a leaf net of the scan
+enable tree (``scan_en_tree_cts_0_438_net``, 16 pins) that the ECO had not
+touched: the net kept its wires in the repaired database. The new step took
+that net's wires out and routed again (``8_2_eco_route_retry2``, 27 minutes,
+status 0); the fallback of routing every net again was not used. Round 2's
+route ran without a stop.
+
+Sign-off run signoff-10 on route-10 (``signoff run signoff/plt_search.toml -j 10
+--record``, 08:37 to 09:12) ended ``SIGNOFF PASS``: 30 checks passed, among
+them ``frozen`` (pins, pin order, outline and ports: 0 changes against
+release 1.2's outline DEF), ``equiv``, ``rtl``, ``slack``, ``clocks``,
+``electrical``, ``power``, ``ir``, ``drc``, ``lvs``, ``gatesim`` (every bench
+run on the synthesized and the final netlist) and ``faults`` (24 of 24);
+``antenna``, ``rebuilt`` and ``levels`` had nothing to judge, and ``record``
+wrote its figures to ``runs/signoff.csv``. ``period_ns`` is 1.0.
+
+.. list-table:: Slack of signoff-10 (ps)
+   :header-rows: 1
+
+   * - mode
+     - setup SS
+     - setup TT
+     - setup FF
+     - hold SS
+     - hold TT
+     - hold FF
+   * - func
+     - +16.2
+     - +106.6
+     - +156.0
+     - +25.7
+     - +18.5
+     - +1.3
+   * - mbist
+     - +25.1
+     - +247.9
+     - +292.4
+     - +25.7
+     - +18.5
+     - +10.2
+   * - scan_shift
+     - +492.8
+     - +634.2
+     - +709.2
+     - +25.7
+     - +18.5
+     - +1.3
+
+The worst setup path at SS in func is the port path from ``res_ready`` to the
+result register ``res_data[4]`` (+16.2 ps); in mbist it is the mapper's
+broadcast copy to a column's partial sum (+25.1 ps). The worst hold path at FF
+is from ``mapper_map_v_wdata[112]`` to ``u_map_v0``'s write data (+1.3 ps,
+against the macro's 50 ps hold time): it misses the release's +2 ps. The ECO
+rounds had repaired hold to their 10 ps margin on their own extraction of the
+repaired, not yet routed, nets; the routes of round 2 took about 9 ps of it
+on this pin.
+
+Power at the peak workload (``test=workload``, 23,736 to 33,151 ns, at 1.000
+ns, TT): 36.31 mW, of it the clock network 8.06 mW, sequential 6.46 mW,
+combinational 4.42 mW and the macros' estimates 17.37 mW; leakage 0.27 mW.
+Static IR drop: VSS 8.67 mV (1.24%), VDD 4.74 mV (0.68%), against 2.4% (21 mV
+at 1.25 times the workload's power). Clocks: ``core_clk``'s mean arrival at
+the registers 281.6 ps at SS (218.1 ps TT, 184.1 ps FF), skew 48.3 ps, port
+registers at most 20.8 ps from the mean, worst clock-pin slew 38.9 ps at TT.
+DRC: 0 markers in the 258 judged rules; LVS: 0 opens and 0 shorts of 103,288
+nets. Cells: 97,099 after synthesis, 89,722 logic cells and 102,894 placed
+instances at sign-off, utilization 53.98% of the core at sign-off (52.50% at
+placement with the spares, ``check-utilization``).

@@ -21,28 +21,62 @@ floorplan. Release 1.2 stays the 900 MHz part and is rebuilt from its commit
 (below). The sources on this branch are release 1.3's: `design.json` and the
 SDC set `core_clk` to 1.000 ns, the locked limits carry the macro power
 estimates at 1.0 GHz, and the release is a fresh implementation of the current
-RTL (STATUS bit 4 included) in `build/flow`, with the spare stage on its own
-placement. Nothing of release 1.3 is signed off yet; the record is
+RTL (STATUS bit 4 included, now synthesized and on a scan chain) in
+`build/flow`, with the spare stage run on its own placement. The record is
 [runs/backend_8.rst](runs/backend_8.rst).
 
+**Not yet signed off as the requirements define it.** The first build, run
+route-10 (commit 5135bc0's RTL and flow, repair margin 25 ps, in its own
+folder), ended `SIGNOFF PASS` in sign-off run signoff-10 (30 checks passed;
+`antenna`, `rebuilt` and `levels` not applicable, `record` written), with
+`frozen` passing against release 1.2's outline, rows, macros and pins, but:
+
+- hold at FF is +1.3 ps in the func and scan_shift modes (write data bit 112
+  of `u_map_v0`, against the macro's 50 ps hold time), under the +2 ps that
+  the release must show;
+- `make signoff` has not run from a clean checkout of a release commit, and
+  the release bars (`signoff run ... --release`) have not run.
+
+What changed, each against the path group of the analysis that it answers:
+
 - Analysis (run timing-10): release 1.2 at 1.000 ns has 908 failing endpoints
-  after extraction (worst -94.5 ps, the mapper's quantizers; the trellis
-  loop -84.2 ps) and 706 at placement. A fresh placement at 1.000 ns meets
-  every group with the placement stage's own repair (run place-4, +1.5 ps);
-  the trellis loop closes in one cycle per sample and does not set the speed
-  grade.
-- Changes: the trellis lanes form the survivors' escape lines a position
-  behind the add-compare-select loop, so that the survivor select drives the
-  costs and the above bit alone (10 more flops a lane); every timing repair
-  works to a setup margin (`SETUP_MARGIN_PS`); the timing ECO routes answer
-  DRT-1231 by routing the named pins' nets again before they fall back to
-  routing every net again.
+  after extraction (worst -94.5 ps, the mapper's quantizers; the trellis loop
+  -84.2 ps) and 706 at placement. The trellis loop closes in one cycle per
+  sample and does not set the speed grade.
+- The trellis lanes form the survivors' escape lines a position behind the
+  add-compare-select loop, from the registered back-pointers, so that the
+  survivor select drives the costs and the above bit alone (trellis loop
+  group; 20 flops added and 64 removed, no change in latency or throughput).
+- Every timing repair works to a setup margin of 25 ps (`SETUP_MARGIN_PS`):
+  without it the placement's own repair left +1.5 ps (run place-4).
+- The timing ECO routes answer DRT-1231 by routing the named pins' nets again
+  before they fall back to routing every net again. Route-10's first ECO route
+  stopped on it at a scan enable pin the ECO had not touched, and the retry
+  routed clean; the fallback was not used.
 - Sign-off's `[frozen]` check starts from release 1.2's die area, rows, macros
   and pins (`signoff/release_1_2_outline.def`, written by
   `scripts/frozen_start.py` from route-9's final DEF) and keeps `pins`,
   `pin_order`, `outline` and `ports`.
 - Power targets at 1.0 GHz (`make check-power`): clock network at most 8.67
   mW, the block at most 37.7 mW; the check fails on both bad inputs.
+
+Figures of route-10 and signoff-10, against release 1.2 (signoff-8) in
+brackets:
+
+| figure | release 1.3, route-10 | release 1.2 |
+| --- | --- | --- |
+| core clock period | 1.000 ns | 1.111 ns |
+| setup at SS, func / mbist / scan_shift | +16.2 / +25.1 / +492.8 ps | +16.5 / +16.5 / +484.0 |
+| setup at TT and FF, func | +106.6, +156.0 ps | +179.4, +248.8 |
+| hold at SS / TT / FF, func | +25.7 / +18.5 / +1.3 ps | +15.6 / +13.7 / +7.5 |
+| hold at FF, mbist | +10.2 ps | +7.5 |
+| core_clk mean arrival at SS, skew, port registers | 281.6 ps, 48.3 ps, 20.8 ps from the mean | 46.6 ps skew, 11.4 ps |
+| power at the peak workload, TT | 36.31 mW (clock 8.06, sequential 6.46, combinational 4.42, macros 17.37) | 32.58 mW (7.26, 5.86, 3.82, 15.63) |
+| static IR drop, VSS / VDD | 8.67 / 4.74 mV | 7.82 / 4.52 mV |
+| DRC, LVS | 0 markers in the 258 judged rules; 0 opens, 0 shorts | the same |
+| cells after synthesis, logic cells at sign-off | 97,099; 89,722 | 96,054 |
+| utilization, placed with spares | 52.50% | 52.21% |
+| throughput, 32x32 and 16x16 | 1,883 and 518 cycles (1,883 and 518 ns) | 1,885 and 519 cycles (2,094 and 577 ns) |
 
 ## Release 1.2
 
