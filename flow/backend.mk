@@ -190,6 +190,18 @@ $(FLOW_OUT)/8_4_eco.odb: $(FLOW_OUT)/8_4_eco.inputs
 
 endif
 
+# Sign-off ECO: after a sign-off run on the final database, round 3 repairs what the run's own extraction finds under
+# the margins (flow/eco.tcl reads its parasitics), its nets are routed again, and the final stage runs again on its
+# database. make handoff then writes the views again from the new final database.
+.PHONY: signoff-eco
+signoff-eco:
+	$(call run,8_5_eco_repair,ECO_ROUND=3 ECO_SETUP_FLOOR_PS=$(MARGIN_SETUP_PS) ECO_HOLD_FLOOR_PS=$(MARGIN_HOLD_PS) \
+	    $(OPENROAD) flow/eco.tcl)
+	@if [ -e $(FLOW_OUT)/8_5_eco_repair.odb ] && [ $(FLOW_OUT)/8_5_eco_repair.odb -nt $(FLOW_OUT)/9_final.odb ]; then \
+	    $(MAKE) --no-print-directory eco-route ROUTE_INPUT=8_5_eco_repair.odb ROUTE_OUTPUT=8_6_eco.odb ECO_STEP=8_6_eco_route; \
+	fi
+	$(call run,9_final,FINISH_INPUT=8_6_eco $(OPENROAD) flow/finish.tcl)
+
 # Stage 9: final database, netlists, parasitics, abstract and picture
 final: $(FLOW_OUT)/9_final.odb
 $(FLOW_OUT)/9_final.inputs: $(FLOW_OUT)/8_4_eco.odb flow/setup.tcl flow/finish.tcl flow/extract.tcl flow/backend_common.tcl $(FLOW_SDC) FORCE

@@ -4,7 +4,7 @@ CHECKS_OUT ?= build/checks
 DB ?= $(PLACED)
 UTILIZATION_ODB ?= $(SPARED)
 NETLIST ?= $(CHECKS_OUT)/$(notdir $(basename $(DB))).v
-OWN_CHECKS := scan-shift reset-x clocks slvt utilization power
+OWN_CHECKS := scan-shift reset-x clocks slvt utilization power margins
 
 # Clock wires are estimated on M6, the clock nets' lowest layer, as the clock tree stage does
 CLOCK_LAYER := M6
@@ -56,6 +56,15 @@ check-utilization:
 	    CHECK_ODB=$(DB) $(OPENROAD) scripts/check_utilization.tcl | grep '^check_utilization: ' | sed 's/^check_utilization: \(PASS\|FAIL\) /check_utilization: not judged, /' || true; \
 	fi
 
+# The release's timing margins beyond sign-off's zero: setup at SS of at least 10 ps in func and mbist, hold at FF of
+# at least 2 ps and at SS and TT of at least 0 in every mode, from the sign-off run's report
+MARGIN_SETUP_PS := 10
+MARGIN_SETUP_MODES := func mbist
+MARGIN_HOLD_PS := 2
+check-margins:
+	python3 scripts/check_margins.py $(SIGNOFF_OUT)/report.json --setup-ps $(MARGIN_SETUP_PS) \
+	    --setup-modes $(MARGIN_SETUP_MODES) --hold-ps $(MARGIN_HOLD_PS)
+
 # Power by group from the sign-off run's report (sign-off measures it and judges no limit)
 check-power:
 	python3 scripts/check_power.py $(SIGNOFF_OUT)/report.json --clock-mw $(POWER_CLOCK_MW) --total-mw $(POWER_TOTAL_MW)
@@ -102,6 +111,12 @@ check-power-bad:
 	    python3 scripts/check_power.py tests/cases/power_release_1_0_1.json --clock-mw $(POWER_CLOCK_MW) --total-mw $(POWER_TOTAL_MW)
 	python3 scripts/expect_failure.py "FAIL total power" -- \
 	    python3 scripts/check_power.py tests/cases/power_total_over_1ghz.json --clock-mw $(POWER_CLOCK_MW) --total-mw $(POWER_TOTAL_MW)
+
+# Margins: signoff-10's slack, hold at FF +1.3 ps
+check-margins-bad:
+	python3 scripts/expect_failure.py "FAIL a release margin" -- \
+	    python3 scripts/check_margins.py tests/cases/margins_signoff_10.json --setup-ps $(MARGIN_SETUP_PS) \
+	    --setup-modes $(MARGIN_SETUP_MODES) --hold-ps $(MARGIN_HOLD_PS)
 
 # Run every check, or every bad case, with a line for each and its log in build/checks/logs
 own-checks own-checks-bad: own-netlist

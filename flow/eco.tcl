@@ -2,11 +2,14 @@
 source flow/setup.tcl
 source flow/backend_common.tcl
 
-# Round 1 repairs the detailed route, and round 2 what the first round's new routes changed
+# Round 1 repairs the detailed route, and round 2 what the first round's new routes changed. Round 3 repairs the
+# final database with the parasitics of a sign-off run on it (make signoff-eco), for what sign-off's own extraction
+# finds below the margins.
 set round $::env(ECO_ROUND)
-set input [dict get {1 7_2_route 2 8_eco} $round]
-set repaired [dict get {1 8_1_eco_repair 2 8_3_eco_repair} $round]
-set output [dict get {1 8_eco 2 8_4_eco} $round]
+set input [dict get {1 7_2_route 2 8_eco 3 9_final} $round]
+set repaired [dict get {1 8_1_eco_repair 2 8_3_eco_repair 3 8_5_eco_repair} $round]
+set output [dict get {1 8_eco 2 8_4_eco 3 8_6_eco} $round]
+set routed [dict get {1 7_2_route 2 8_eco 3 8_4_eco} $round]
 read_corners
 read_db [file join $out $input.odb]
 set block [ord::get_db_block]
@@ -23,6 +26,9 @@ set_dont_use $::env(DONT_USE_CELLS)
 # Sign-off writes a slash in a flat name as part of the name, and then divides paths with a bar.
 set signoff_spef [file join $::env(SIGNOFF_OUT) parasitics]
 set slow_spef [file join $signoff_spef SS.spef]
+if {$round == 3 && !([file exists $slow_spef] && [file mtime $slow_spef] > [file mtime [file join $out $input.odb]])} {
+    error "eco: round 3 repairs with a sign-off run's parasitics, and $signoff_spef has none newer than $input.odb"
+}
 if {[file exists $slow_spef] && [file mtime $slow_spef] > [file mtime [file join $out $input.odb]]} {
     puts "eco: reading sign-off's parasitics from $signoff_spef"
     sta::set_path_divider [lindex [exec grep -m1 DIVIDER $slow_spef] 1]
@@ -36,7 +42,7 @@ report_slack eco_before
 
 # Nets that the router left with violations
 set violating [dict create]
-set handle [open [file join $reports ${input}_drc.rpt]]
+set handle [open [file join $reports ${routed}_drc.rpt]]
 foreach line [split [read $handle] "\n"] {
     foreach {match name} [regexp -all -inline {net:(\S+)} $line] {
         set net [$block findNet $name]
@@ -85,7 +91,10 @@ set hold [sta::worst_slack_scene [sta::find_scene ff] min]
 set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] + [sta::max_fanout_violation_count]}]
 puts [format "eco: setup %.1f ps, hold %.1f ps, %d slew, capacitance or fanout violations" [expr {$setup * 1e12}] \
     [expr {$hold * 1e12}] $electrical]
-if {$setup >= 0 && $hold >= 0 && $electrical == 0 && [dict size $violating] == 0} {
+# Round 3 also repairs slack that is positive but under the release's margins (ECO_SETUP_FLOOR_PS, ECO_HOLD_FLOOR_PS)
+set setup_floor [expr {([info exists ::env(ECO_SETUP_FLOOR_PS)] ? $::env(ECO_SETUP_FLOOR_PS) : 0) * 1e-12}]
+set hold_floor [expr {([info exists ::env(ECO_HOLD_FLOOR_PS)] ? $::env(ECO_HOLD_FLOOR_PS) : 0) * 1e-12}]
+if {$setup >= $setup_floor && $hold >= $hold_floor && $electrical == 0 && [dict size $violating] == 0} {
     puts "eco: nothing to repair, the routed database is copied through"
     file delete [file join $out $repaired.odb]
     file copy -force [file join $out $input.odb] [file join $out $output.odb]

@@ -2,7 +2,9 @@
 source flow/setup.tcl
 source flow/backend_common.tcl
 read_corners
-read_db [file join $out 8_4_eco.odb]
+# The last ECO round's database: round 2's, or round 3's after a sign-off run (make signoff-eco)
+set finish_input [expr {[info exists ::env(FINISH_INPUT)] ? $::env(FINISH_INPUT) : "8_4_eco"}]
+read_db [file join $out $finish_input.odb]
 set block [ord::get_db_block]
 set ::clock_tree_built 1
 read_constraints
