@@ -570,3 +570,25 @@ taps and fill. A record of each run is in the file named in the last column.
      - 102,894 placed
      - 267 x 178
      - ``backend_8.rst``
+   * - route-11
+     - route-10's databases, then the sign-off ECO (round 3) with signoff-10's parasitics: 5 hold buffers, 10 nets routed again; final stage and views again
+     - hand-off views
+     - +16.2 (extracted, sign-off)
+     - 0
+     - +8.0 (extracted, sign-off)
+     - 0
+     - 0
+     - 102,899 placed
+     - 267 x 178
+     - ``backend_8.rst``
+   * - release-11
+     - route-11
+     - full sign-off with the release bars, SIGNOFF PASS (31 checks, record among them)
+     - +16.2
+     - 0
+     - +8.0
+     - 0
+     - 0
+     - 102,899 placed
+     - 267 x 178
+     - ``backend_8.rst``

@@ -570,3 +570,51 @@ DRC: 0 markers in the 258 judged rules; LVS: 0 opens and 0 shorts of 103,288
 nets. Cells: 97,099 after synthesis, 89,722 logic cells and 102,894 placed
 instances at sign-off, utilization 53.98% of the core at sign-off (52.50% at
 placement with the spares, ``check-utilization``).
+
+5. The sign-off ECO: hold at FF on route-10
+-------------------------------------------
+
+Signoff-10's hold at FF (+1.3 ps) is under the release's +2 ps while
+sign-off's own limit is 0, so nothing in the flow asked for more. Two repairs
+were tried on route-10:
+
+- ECO round 2 again with a hold margin of 16 ps instead of 10, on its own
+  extraction: it added 4,157 cells and took 8,202 nets to route again, far
+  more than the miss needs, and was stopped before its route.
+- Round 3, the sign-off ECO (``flow/eco.tcl`` with ``ECO_ROUND=3``): it reads
+  the final database with the parasitics of the sign-off run on it, and
+  repairs when setup is under 10 ps or hold under 2 ps there, to the flow's
+  margins (25 ps of setup, 10 ps of hold). On route-10 with signoff-10's
+  parasitics it found setup +25.1 ps and hold +1.3 ps, added 5 hold buffers
+  and took 10 nets to route again (3 minutes); the route took 27 minutes with
+  no stop and no violation; the final stage, GDS, timing models and mode
+  constraints were then written again from its database (``8_6_eco.odb``).
+  The final stage's own timing shows the macro input at +8.0 ps of hold at FF.
+
+The build with round 3 is route-11 (route-10's databases up to
+``9_final.odb``, then round 3); its stages were run one by one in route-10's
+folder. ``make signoff`` now runs round 3 itself, through ``make
+signoff-eco``, whenever the first sign-off run misses a margin
+(``check-margins``, the project's check of the release's setup and hold
+margins, which fails on signoff-10's figures), writes the views again and runs
+sign-off again.
+
+Run release-11 (``signoff run signoff/plt_search.toml --release -j 10``, 10:14
+to 10:47) on route-11 ended ``SIGNOFF PASS`` with the release bars: 31 checks
+passed, ``record`` among them (every figure within its tolerance of
+signoff-10's), and ``antenna``, ``rebuilt`` and ``levels`` had nothing to
+judge. Against signoff-10 only the hold figures moved: hold at FF +8.0 ps in
+func and scan_shift (the worst now from ``mapper_map_v_wdata[53]`` to
+``u_map_v0``), +10.2 ps in mbist; setup at SS +16.2 ps in func and +25.1 ps in
+mbist, power 36.31 mW, IR drop 8.67 mV on VSS, as before. The build has
+102,899 placed instances (5 more) and 2,330 hold buffers (route-10: 2,325;
+release 1.2: 1,814).
+
+One thing in route-10's folder was not the run's own: a ``make picture`` with
+``FLOW_OUT=build/flow``, a link to the folder made for the sign-off run, found
+the stage records naming another folder and ran the floorplan, scan, grid,
+global placement, placement and spare stages again there before it was
+stopped in the clock tree stage (09:03). The databases from the clock trees on,
+which the final database comes from, are the run's own; the spare stage's
+database that ``check-utilization`` reads was written again from the same
+inputs.
