@@ -194,8 +194,9 @@ whose run has not passed on release 1.3's build is marked open.
        1.000, so sign-off holds the SDC to the grade's period and simulates
        at it.
      - sign-off figure ``period_ns`` = 1.0 and the ``sdc`` check passing in
-       run signoff-10 on build route-10, whose bench, gate-level and power runs
-       ran ``core_clk`` at 1 ns (open: no release run yet)
+       the release run release-11 on build route-11 (and signoff-10 on
+       route-10), whose bench, gate-level and power runs ran ``core_clk`` at
+       1 ns
    * - SG-2
      - serious
      - Release 1.2 timed at 1.0 GHz gives about 34.5 mW with 900 MHz macro
@@ -227,15 +228,15 @@ whose run has not passed on release 1.3's build is marked open.
        pins, written as a DEF by ``scripts/frozen_start.py`` from route-9's
        final DEF (sign-off reads no start without a cell), and keeps
        ``pins``, ``pin_order``, ``outline`` and ``ports``.
-     - sign-off ``frozen`` passing 4 of 4 (0 changes) in run signoff-10 on
-       build route-10, and 4 of 4 against release 1.2's own build (open: no
-       release run yet)
+     - sign-off ``frozen`` passing 4 of 4 (0 changes) in the release run
+       release-11 on build route-11 and in signoff-10, and 4 of 4 against
+       release 1.2's own build
    * - SG-5
      - serious
      - Sign-off adds the 900 MHz macro estimates at any period, 1.74 mW (11%)
        low at 1.0 GHz, so the IR figure and report would carry 900 MHz macro
        current.
      - As SG-2: the limits carry the estimates scaled to 1.0 GHz.
-     - sign-off ``power`` in run signoff-10: macros 17.37 mW of 36.31 mW, the
-       estimates at 1.0 GHz; IR drop 8.67 mV on VSS (open: the IR report from
-       the release run)
+     - sign-off ``power`` and ``ir`` in the release run release-11: macros
+       17.37 mW of 36.31 mW, the estimates at 1.0 GHz; IR drop 8.67 mV on VSS;
+       the IR report generated from release-11

@@ -25,17 +25,23 @@ RTL (STATUS bit 4 included, now synthesized and on a scan chain) in
 `build/flow`, with the spare stage run on its own placement. The record is
 [runs/backend_8.rst](runs/backend_8.rst).
 
-**Not yet signed off as the requirements define it.** The first build, run
-route-10 (commit 5135bc0's RTL and flow, repair margin 25 ps, in its own
-folder), ended `SIGNOFF PASS` in sign-off run signoff-10 (30 checks passed;
-`antenna`, `rebuilt` and `levels` not applicable, `record` written), with
-`frozen` passing against release 1.2's outline, rows, macros and pins, but:
+**Build route-11 passes the release bars; release 1.3 is not yet signed off as
+the requirements define it**, because that build was made stage by stage and
+`make signoff` has not yet run from a clean checkout of a release commit.
 
-- hold at FF is +1.3 ps in the func and scan_shift modes (write data bit 112
-  of `u_map_v0`, against the macro's 50 ps hold time), under the +2 ps that
-  the release must show;
-- `make signoff` has not run from a clean checkout of a release commit, and
-  the release bars (`signoff run ... --release`) have not run.
+- Route-10, the first build (commit 5135bc0's RTL and flow, repair margin 25
+  ps, in its own folder), ended `SIGNOFF PASS` in run signoff-10 (30 checks
+  passed), with `frozen` passing against release 1.2's outline, rows, macros
+  and pins, but with hold at FF of +1.3 ps (write data bit 112 of `u_map_v0`),
+  under the release's +2 ps.
+- Route-11 is route-10 with the sign-off ECO (ECO round 3 with signoff-10's
+  parasitics: 5 hold buffers, 10 nets routed again). Run release-11 on it
+  (`signoff run signoff/plt_search.toml --release`) ended `SIGNOFF PASS` with
+  the release bars: 31 checks passed, `record` among them; `antenna`,
+  `rebuilt` and `levels` had nothing to judge. Hold at FF is +8.0 ps, setup at
+  SS +16.2 ps (func) and +25.1 ps (mbist).
+- `make signoff` now runs the sign-off ECO and sign-off again by itself when
+  the first run misses a margin (`check-margins`).
 
 What changed, each against the path group of the analysis that it answers:
 
@@ -60,23 +66,35 @@ What changed, each against the path group of the analysis that it answers:
 - Power targets at 1.0 GHz (`make check-power`): clock network at most 8.67
   mW, the block at most 37.7 mW; the check fails on both bad inputs.
 
-Figures of route-10 and signoff-10, against release 1.2 (signoff-8) in
-brackets:
+Figures of route-11 and release-11 (the clock trees and their figures are
+route-10's, which the ECO did not change: own checks of route-10), against
+release 1.2 (route-8, signoff-8):
 
-| figure | release 1.3, route-10 | release 1.2 |
+| figure | release 1.3, route-11 | release 1.2 |
 | --- | --- | --- |
 | core clock period | 1.000 ns | 1.111 ns |
 | setup at SS, func / mbist / scan_shift | +16.2 / +25.1 / +492.8 ps | +16.5 / +16.5 / +484.0 |
 | setup at TT and FF, func | +106.6, +156.0 ps | +179.4, +248.8 |
-| hold at SS / TT / FF, func | +25.7 / +18.5 / +1.3 ps | +15.6 / +13.7 / +7.5 |
+| hold at SS / TT / FF, func and scan_shift | +25.7 / +18.5 / +8.0 ps | +15.6 / +13.7 / +7.5 |
 | hold at FF, mbist | +10.2 ps | +7.5 |
-| core_clk mean arrival at SS, skew, port registers | 281.6 ps, 48.3 ps, 20.8 ps from the mean | 46.6 ps skew, 11.4 ps |
+| core_clk insertion at SS | 250.5 to 332.7 ps (17.3 ps under 350) | 231.0 to 306.5 |
+| register skew, port registers from the mean (SS) | 48.3 ps, 20.8 ps | 46.6, 11.4 |
+| worst tree-pin slew, SS / TT / FF | 51.5 / 38.9 / 36.7 ps, none over 60 | 54.8 / 46.7 / 45.9 |
 | power at the peak workload, TT | 36.31 mW (clock 8.06, sequential 6.46, combinational 4.42, macros 17.37) | 32.58 mW (7.26, 5.86, 3.82, 15.63) |
 | static IR drop, VSS / VDD | 8.67 / 4.74 mV | 7.82 / 4.52 mV |
 | DRC, LVS | 0 markers in the 258 judged rules; 0 opens, 0 shorts | the same |
-| cells after synthesis, logic cells at sign-off | 97,099; 89,722 | 96,054 |
+| SLVT share of standard cells | 13.2% | 12.5% |
 | utilization, placed with spares | 52.50% | 52.21% |
+| cells after synthesis; placed instances at sign-off | 97,099; 102,899 | 96,054; 100,338 |
+| hold buffers; scan chains | 2,330; 16 chains of 14,168 flops | 1,814; 16 of 14,211 |
 | throughput, 32x32 and 16x16 | 1,883 and 518 cycles (1,883 and 518 ns) | 1,885 and 519 cycles (2,094 and 577 ns) |
+
+The power targets at 1.0 GHz are 8.67 mW for the clock network and 37.7 mW
+for the block (release 1.1's 7.8 and 33.1 mW scaled by frequency, 36.8 mW, and
+0.9 mW of allowance for the speed's registers and sizing). The block's 36.31
+mW is under the scaled 36.8 mW, so none of the allowance is used. The worst
+paths are in [runs/paths_signoff10.rst](runs/paths_signoff10.rst) (route-10's
+setup path is route-11's too).
 
 ## Release 1.2
 
