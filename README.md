@@ -66,9 +66,10 @@ What changed, each against the path group of the analysis that it answers:
 - Power targets at 1.0 GHz (`make check-power`): clock network at most 8.67
   mW, the block at most 37.7 mW; the check fails on both bad inputs.
 
-Figures of route-11 and release-11 (the clock trees and their figures are
-route-10's, which the ECO did not change: own checks of route-10), against
-release 1.2 (route-8, signoff-8):
+Figures of route-11, its release run release-11 and the project's own checks
+on it (all seven pass: scan shift, four-state reset, clocks, SLVT,
+utilization, power and the release margins, and each fails on its bad input),
+against release 1.2 (route-8, signoff-8):
 
 | figure | release 1.3, route-11 | release 1.2 |
 | --- | --- | --- |
@@ -88,6 +89,27 @@ release 1.2 (route-8, signoff-8):
 | cells after synthesis; placed instances at sign-off | 97,099; 102,899 | 96,054; 100,338 |
 | hold buffers; scan chains | 2,330; 16 chains of 14,168 flops | 1,814; 16 of 14,211 |
 | throughput, 32x32 and 16x16 | 1,883 and 518 cycles (1,883 and 518 ns) | 1,885 and 519 cycles (2,094 and 577 ns) |
+
+The hand-off views in `build/handoff/` are route-11's (GDS, LEF, netlists,
+SPEF, the three modes' SDC and Liberty at SS, TT and FF for the 1.0 GHz
+block); the models lie within 0.6 ps of the block at SS and 0.4 ps at FF on
+every arc ([runs/model_compare.rst](runs/model_compare.rst)). `make docs` from
+release-11 wrote the IR drop report and the integration figures.
+
+Open in release 1.3:
+
+- `make signoff` from a clean checkout of a release commit, and `--release`
+  on that build, have not run; no commit is named as release 1.3 yet.
+- Why the router finds no access point for a scan enable pin that an ECO did
+  not touch (DRT-1231) was not found; the ECO routes now route that pin's net
+  again, which route-10 needed once.
+- Flat synthesis maps every path up to its longest one (the memory BIST's data
+  background to the macros' write data), so a change in one unit moves the
+  mapping of others by up to about 100 ps without wires
+  ([runs/backend_8.rst](runs/backend_8.rst), section 2).
+- As in release 1.2: the macros' typical-only Liberty, estimated power and
+  empty GDS cells; about 100,000 cells against the 50,000 estimate; DRC judged
+  on one draw of the deck's windows.
 
 The power targets at 1.0 GHz are 8.67 mW for the clock network and 37.7 mW
 for the block (release 1.1's 7.8 and 33.1 mW scaled by frequency, 36.8 mW, and
