@@ -618,3 +618,66 @@ stopped in the clock tree stage (09:03). The databases from the clock trees on,
 which the final database comes from, are the run's own; the spare stage's
 database that ``check-utilization`` reads was written again from the same
 inputs.
+
+6. Before and after
+-------------------
+
+Release 1.2 (route-8 and signoff-8; route-9 rebuilt it byte for byte) against
+release 1.3's build route-11 (release run release-11 and the own checks on
+route-11, which all pass; the clock figures of the own checks equal route-10's,
+whose trees the sign-off ECO did not change):
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.3, route-11
+     - release 1.2
+   * - core clock period
+     - 1.000 ns
+     - 1.111 ns
+   * - setup at SS, func / mbist / scan_shift
+     - +16.2 / +25.1 / +492.8 ps
+     - +16.5 / +16.5 / +484.0
+   * - setup at TT and FF, func
+     - +106.6, +156.0 ps
+     - +179.4, +248.8
+   * - hold at SS / TT / FF, func and scan_shift
+     - +25.7 / +18.5 / +8.0 ps
+     - +15.6 / +13.7 / +7.5
+   * - hold at FF, mbist
+     - +10.2 ps
+     - +7.5
+   * - core_clk insertion at SS
+     - 250.5 to 332.7 ps (17.3 ps under 350)
+     - 231.0 to 306.5
+   * - register skew, port registers from the mean (SS)
+     - 48.3 ps, 20.8 ps
+     - 46.6, 11.4
+   * - worst tree-pin slew, SS / TT / FF
+     - 51.5 / 38.9 / 36.7 ps, none over 60
+     - 54.8 / 46.7 / 45.9
+   * - power at the peak workload, TT
+     - 36.31 mW (clock 8.06, sequential 6.46, combinational 4.42, macros 17.37)
+     - 32.58 mW (7.26, 5.86, 3.82, 15.63)
+   * - static IR drop, VSS / VDD
+     - 8.67 / 4.74 mV
+     - 7.82 / 4.52 mV
+   * - DRC, LVS
+     - 0 markers in the 258 judged rules; 0 opens, 0 shorts
+     - the same
+   * - SLVT share of standard cells
+     - 13.2%
+     - 12.5%
+   * - utilization, placed with spares
+     - 52.50%
+     - 52.21%
+   * - cells after synthesis; placed instances at sign-off
+     - 97,099; 102,899
+     - 96,054; 100,338
+   * - hold buffers; scan chains
+     - 2,330; 16 chains of 14,168 flops
+     - 1,814; 16 of 14,211
+   * - throughput, 32x32 and 16x16
+     - 1,883 and 518 cycles (1,883 and 518 ns)
+     - 1,885 and 519 cycles (2,094 and 577 ns)
