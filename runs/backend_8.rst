@@ -681,3 +681,12 @@ whose trees the sign-off ECO did not change):
    * - throughput, 32x32 and 16x16
      - 1,883 and 518 cycles (1,883 and 518 ns)
      - 1,885 and 519 cycles (2,094 and 577 ns)
+
+The project's own checks on route-11's final database and netlist, with
+release-11's report (``make own-checks`` and ``own-checks-bad`` with
+``SIGNOFF_OUT`` at the release run), 10:47 to 11:00: 0 of 7 failed (scan
+shift through 16 chains of 14,168 flops; four-state reset of the RTL and the
+netlist; the clock script at SS, TT and FF in every mode, insertion 250.5 to
+332.7 ps at SS, no tree pin over 60 ps; SLVT 13.2%; utilization 52.50%; power
+8.06 and 36.31 mW against 8.67 and 37.7 mW; the release margins), and each of
+the seven failed on its bad input.
