@@ -261,14 +261,16 @@ signoff:
 	@status=0; \
 	python3 scripts/power_sources.py --check $(FLOORPLAN_SETTINGS) $(SIGNOFF_CONFIG) || status=1; \
 	$(MAKE) --no-print-directory handoff || exit 1; \
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || status=1; \
+	run=0; \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || run=1; \
 	if ! $(MAKE) --no-print-directory check-margins; then \
 	    echo "make: a release margin is not met, the sign-off ECO repairs the final database"; \
-	    status=0; \
 	    $(MAKE) --no-print-directory signoff-eco || exit 1; \
 	    $(MAKE) --no-print-directory handoff || exit 1; \
-	    signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || status=1; \
+	    run=0; \
+	    signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || run=1; \
 	fi; \
+	test $$run -eq 0 || status=1; \
 	$(MAKE) --no-print-directory own-checks DB=$(FLOW_OUT)/9_final.odb NETLIST=$(FLOW_OUT)/9_final.v || status=1; \
 	$(MAKE) --no-print-directory own-checks-bad DB=$(FLOW_OUT)/9_final.odb NETLIST=$(FLOW_OUT)/9_final.v || status=1; \
 	exit $$status
