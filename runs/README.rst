@@ -592,3 +592,36 @@ taps and fill. A record of each run is in the file named in the last column.
      - 102,899 placed
      - 267 x 178
      - ``backend_8.rst``
+   * - route-12
+     - d906cf3 (release 1.3), ``make signoff`` from a clean checkout with an empty build folder
+     - full flow to the hand-off views; ECO round 1's route retried after DRT-1231; no sign-off ECO needed
+     - +21.2 (extracted, sign-off)
+     - 0
+     - +7.3 (extracted, sign-off)
+     - 0
+     - 0
+     - 102,901 placed
+     - 267 x 178
+     - ``backend_8.rst``
+   * - signoff-12
+     - route-12
+     - full sign-off, SIGNOFF PASS (30 checks, lock and frozen among them); ``check-margins`` passed; own checks 0 of 7 failed
+     - +21.2
+     - 0
+     - +7.3
+     - 0
+     - 0
+     - 102,901 placed
+     - 267 x 178
+     - ``backend_8.rst``
+   * - release-12
+     - route-12
+     - full sign-off with the release bars, SIGNOFF PASS (31 checks, record among them)
+     - +21.2
+     - 0
+     - +7.3
+     - 0
+     - 0
+     - 102,901 placed
+     - 267 x 178
+     - ``backend_8.rst``

@@ -619,74 +619,211 @@ which the final database comes from, are the run's own; the spare stage's
 database that ``check-utilization`` reads was written again from the same
 inputs.
 
-6. Before and after
+6. Run route-12: release 1.3 from a clean checkout
+--------------------------------------------------
+
+Route-12 is ``make signoff SIGNOFF_ARGS=--record SIGNOFF_JOBS=10`` from a
+clean checkout of commit d906cf3, the release commit, with an empty build
+folder, on 2026-12-27 from 11:28 to 15:08; it exited with status 0. No
+stage ran outside it, and nothing in its folder came from another build.
+
+.. list-table:: Stages of route-12 (seconds)
+   :header-rows: 1
+
+   * - stage
+     - time
+     - note
+   * - synthesis
+     - 275
+     - 97,099 cells; byte-identical netlist to route-10's
+   * - floorplan, scan, power grid
+     - 59
+     -
+   * - global placement
+     - 1,223
+     - byte-identical to route-10's
+   * - placement
+     - 141
+     - setup +25.6 ps with ideal clocks after repair, 308 hold buffers; byte-identical to route-10's
+   * - spares
+     - 14
+     - 71 clusters, 994 cells, 0.91% of the other standard cells; byte-identical to route-10's
+   * - clock trees
+     - 625
+     - -488.6 ps before the clock gate copies' repair, +24.4 after the stage (257 buffers, 929 resized, 8 clones; all as route-10); hold -25.5 ps, repaired at global route. The database is not byte-identical to route-10's.
+   * - global route
+     - 750
+     - setup -27.4 ps before repair, 0 failing endpoints after; 1,854 hold buffers (as route-10)
+   * - detailed route
+     - 3,138
+     - 0 violations
+   * - ECO round 1
+     - 270 + 750 + 1,653
+     - 152 cells added (150 hold buffers), 285 nets routed again; the route stopped on DRT-1231 at ``u_traceback.escape_flag[27][27]/SE`` after 750 s, the pin of route-10's stop; the retry that takes that net's wires out routed clean (``8_2_eco_route_retry2``); the fallback was not used
+   * - ECO round 2
+     - 208 + 1,470
+     - 19 cells added (8 hold buffers), 36 nets routed again; no stop
+   * - final stage, GDS, timing models, mode constraints
+     - 556
+     - own extraction: setup at SS +25.8 ps, hold at FF +7.3 ps; each timing model written in a session of its own corner
+
+Sign-off run signoff-12 (14:34 to 14:59) ended ``SIGNOFF PASS``: 30 checks
+passed, among them ``lock`` (the checkout stood beside the lock folder),
+``frozen`` (pins, pin order, outline and ports: 0 changes against release
+1.2's outline DEF), ``equiv``, ``rtl``, ``slack``, ``clocks``, ``electrical``,
+``power``, ``ir``, ``drc``, ``lvs``, ``gatesim`` (every bench run on the
+synthesized and the final netlist) and ``faults`` (24 of 24); ``antenna``,
+``rebuilt`` and ``levels`` had nothing to judge, and ``record`` wrote its 18
+figures to ``runs/signoff.csv``. ``check-margins`` passed on its report, so
+``make signoff`` did not run the sign-off ECO. The own checks on the final
+database and netlist then passed (0 of 7 failed), and each failed on its bad
+input (``own-checks-bad``, 0 of 7 failed).
+
+.. list-table:: Slack of signoff-12 (ps)
+   :header-rows: 1
+
+   * - mode
+     - setup SS
+     - setup TT
+     - setup FF
+     - hold SS
+     - hold TT
+     - hold FF
+   * - func
+     - +21.2
+     - +110.9
+     - +160.2
+     - +26.9
+     - +18.6
+     - +7.3
+   * - mbist
+     - +25.8
+     - +248.0
+     - +293.0
+     - +26.9
+     - +18.6
+     - +10.1
+   * - scan_shift
+     - +475.8
+     - +621.2
+     - +696.9
+     - +26.9
+     - +18.6
+     - +7.3
+
+The worst setup path at SS in func is again the port path from ``res_ready``
+to ``res_data[4]``; the worst hold path at FF is from
+``mapper_map_v_wdata[53]`` to ``u_map_v0`` (``runs/paths_signoff12.rst``).
+
+Run release-12 (``signoff run signoff/plt_search.toml --release -j 8``,
+14:59 to 15:29, started when the own checks began) on route-12 ended
+``SIGNOFF PASS`` with the release bars: 31 checks passed, ``record`` among
+them (every figure within its tolerance of signoff-12's; 119 of its 120
+figures equal signoff-12's, the other is the RTL simulation's time), and
+``antenna``, ``rebuilt`` and ``levels`` had nothing to judge. ``signoff lock`` passes
+on the release commit's tree. ``make docs`` from release-12 and route-12
+wrote the IR drop report, the integration figures and the timing model
+comparison (SS within 0.6 ps and FF within 0.4 ps of the block on 33 arcs).
+
+Route-12 against route-10: synthesis, global placement, placement and the
+spare stage wrote byte-identical files; the clock tree stage reported the
+same repair and slack but wrote a database that differs, and the routes and
+ECO rounds after it differ (detailed route DEFs differ in wire segments; ECO
+round 1 added 152 cells against 146). The worst setup at SS moved from +16.2
+to +21.2 ps and the worst hold at FF from +1.3 to +7.3 ps. Route-12 is the
+release build; route-10 and route-11 stay in the record as the runs that
+found the hold miss and proved the sign-off ECO.
+
+7. Before and after
 -------------------
 
 Release 1.2 (route-8 and signoff-8; route-9 rebuilt it byte for byte) against
-release 1.3's build route-11 (release run release-11 and the own checks on
-route-11, which all pass; the clock figures of the own checks equal route-10's,
-whose trees the sign-off ECO did not change):
+release 1.3's build route-12 (sign-off run signoff-12, the release run
+release-12 and the own checks on route-12, which all pass):
 
 .. list-table::
    :header-rows: 1
 
    * - figure
-     - release 1.3, route-11
+     - release 1.3, route-12
      - release 1.2
    * - core clock period
      - 1.000 ns
      - 1.111 ns
    * - setup at SS, func / mbist / scan_shift
-     - +16.2 / +25.1 / +492.8 ps
+     - +21.2 / +25.8 / +475.8 ps
      - +16.5 / +16.5 / +484.0
-   * - setup at TT and FF, func
-     - +106.6, +156.0 ps
-     - +179.4, +248.8
+   * - setup at TT, func / mbist / scan_shift
+     - +110.9 / +248.0 / +621.2 ps
+     - +178.9 / +301.8 / +631.6
+   * - setup at FF, func / mbist / scan_shift
+     - +160.2 / +293.0 / +696.9 ps
+     - +248.7 / +416.1 / +712.1
    * - hold at SS / TT / FF, func and scan_shift
-     - +25.7 / +18.5 / +8.0 ps
+     - +26.9 / +18.6 / +7.3 ps
      - +15.6 / +13.7 / +7.5
    * - hold at FF, mbist
-     - +10.2 ps
+     - +10.1 ps
      - +7.5
    * - core_clk insertion at SS
-     - 250.5 to 332.7 ps (17.3 ps under 350)
+     - 250.2 to 332.9 ps (17.1 ps under 350)
      - 231.0 to 306.5
-   * - register skew, port registers from the mean (SS)
-     - 48.3 ps, 20.8 ps
+   * - register skew (sign-off; own script), port registers from the mean (SS)
+     - 48.7 ps; 52.3 ps, 20.0 ps
      - 46.6, 11.4
    * - worst tree-pin slew, SS / TT / FF
-     - 51.5 / 38.9 / 36.7 ps, none over 60
+     - 51.3 / 38.7 / 36.9 ps, none of 16,236 tree pins over 60 in any mode
      - 54.8 / 46.7 / 45.9
+   * - slew and capacitance
+     - no pin over; worst slew 318.8 ps of 320
+     - no pin over; 310.8
    * - power at the peak workload, TT
-     - 36.31 mW (clock 8.06, sequential 6.46, combinational 4.42, macros 17.37)
+     - 36.31 mW (clock 8.06, sequential 6.46, combinational 4.42, macros 17.37, leakage 0.27)
      - 32.58 mW (7.26, 5.86, 3.82, 15.63)
    * - static IR drop, VSS / VDD
-     - 8.67 / 4.74 mV
+     - 8.67 / 4.74 mV (1.24%, 0.68%)
      - 7.82 / 4.52 mV
    * - DRC, LVS
-     - 0 markers in the 258 judged rules; 0 opens, 0 shorts
+     - 0 markers in the 258 judged rules; 0 opens, 0 shorts of 103,295 nets
      - the same
    * - SLVT share of standard cells
      - 13.2%
      - 12.5%
-   * - utilization, placed with spares
-     - 52.50%
-     - 52.21%
+   * - utilization, placed with spares; at sign-off
+     - 52.50%; 53.98%
+     - 52.21%; 53.51%
    * - cells after synthesis; placed instances at sign-off
-     - 97,099; 102,899
+     - 97,099; 102,901
      - 96,054; 100,338
    * - hold buffers; scan chains
-     - 2,330; 16 chains of 14,168 flops
+     - 2,331; 16 chains of 14,168 flops
      - 1,814; 16 of 14,211
+   * - spares
+     - 71 clusters, 994 cells (0.91%)
+     - 68 clusters, 952 cells (0.88%)
    * - throughput, 32x32 and 16x16
      - 1,883 and 518 cycles (1,883 and 518 ns)
      - 1,885 and 519 cycles (2,094 and 577 ns)
 
-The project's own checks on route-11's final database and netlist, with
-release-11's report (``make own-checks`` and ``own-checks-bad`` with
-``SIGNOFF_OUT`` at the release run), 10:47 to 11:00: 0 of 7 failed (scan
-shift through 16 chains of 14,168 flops; four-state reset of the RTL and the
-netlist; the clock script at SS, TT and FF in every mode, insertion 250.5 to
-332.7 ps at SS, no tree pin over 60 ps; SLVT 13.2%; utilization 52.50%; power
-8.06 and 36.31 mW against 8.67 and 37.7 mW; the release margins), and each of
-the seven failed on its bad input.
+Hold buffers are the final DEF's instances named as such (308 at placement,
+1,854 at global route, the rest in the ECO rounds). The scan chains hold 43
+flops fewer than release 1.2's: the trellis change takes out 44 flops, and
+``u_regs.table_mixed``, a spare flop off the chains in release 1.2, is now
+synthesized and on a chain. Power: 36.31 mW is under release 1.1's cap scaled
+by frequency (36.8 mW), so none of the 0.9 mW allowance is used; against
+release 1.2 at 900 MHz the macros' estimates add 1.74 mW and the clock
+network 0.80 mW.
+
+The project's own checks on route-12's final database and netlist, with
+signoff-12's report, as ``make signoff`` ran them: 0 of 7 failed (scan shift
+through 16 chains of 14,168 flops; four-state reset of the RTL and the
+netlist; the clock script at SS, TT and FF in every mode; SLVT 13.2%;
+utilization 52.50% placed with the spares; power 8.06 and 36.31 mW against
+8.67 and 37.7 mW; the release margins), and each of the seven failed on its
+bad input.
+
+Route-11's figures (release-11) are in section 5; they differ from route-12's
+in the slack (setup at SS +16.2 ps, hold at FF +8.0 ps), insertion 250.5 to
+332.7 ps, skew 48.3 ps, port registers 20.8 ps, tree slew 51.5 / 38.9 / 36.7
+ps and 2,330 hold buffers; power and IR drop are the same to 0.01 mW and 0.01
+mV.
