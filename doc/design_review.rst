@@ -194,9 +194,9 @@ whose run has not passed on release 1.3's build is marked open.
        1.000, so sign-off holds the SDC to the grade's period and simulates
        at it.
      - sign-off figure ``period_ns`` = 1.0 and the ``sdc`` check passing in
-       the release run release-11 on build route-11 (and signoff-10 on
-       route-10), whose bench, gate-level and power runs ran ``core_clk`` at
-       1 ns
+       signoff-12 and the release run release-12 on the release build
+       route-12 (and in signoff-10 and release-11), whose bench, gate-level
+       and power runs ran ``core_clk`` at 1 ns
    * - SG-2
      - serious
      - Release 1.2 timed at 1.0 GHz gives about 34.5 mW with 900 MHz macro
@@ -206,9 +206,10 @@ whose run has not passed on release 1.3's build is marked open.
        power check holds the clock network to 8.67 mW (7.8 x 1.111) and the
        block to 37.7 mW (33.1 x 1.111 = 36.8, plus 0.9 mW for the registers
        and sizing that the speed needs).
-     - ``check-power`` on the release build, and ``check-power-bad``, which
-       fails on release 1.0.1's clock power and on a written case over the
-       total (the bad inputs pass; open on the release build)
+     - ``check-power`` on the release build route-12 with signoff-12's
+       report (8.06 and 36.31 mW: pass), and ``check-power-bad``, which fails
+       on release 1.0.1's clock power and on a written case over the total
+       (both bad inputs failed the check, as ``make signoff`` ran them)
    * - SG-3
      - serious
      - A change accepted at -50 ps placed lands near -50 ps routed: routed
@@ -228,15 +229,16 @@ whose run has not passed on release 1.3's build is marked open.
        pins, written as a DEF by ``scripts/frozen_start.py`` from route-9's
        final DEF (sign-off reads no start without a cell), and keeps
        ``pins``, ``pin_order``, ``outline`` and ``ports``.
-     - sign-off ``frozen`` passing 4 of 4 (0 changes) in the release run
-       release-11 on build route-11 and in signoff-10, and 4 of 4 against
-       release 1.2's own build
+     - sign-off ``frozen`` passing 4 of 4 (0 changes) in signoff-12 and the
+       release run release-12 on the release build route-12 (and in
+       signoff-10 and release-11), and 4 of 4 against release 1.2's own
+       build
    * - SG-5
      - serious
      - Sign-off adds the 900 MHz macro estimates at any period, 1.74 mW (11%)
        low at 1.0 GHz, so the IR figure and report would carry 900 MHz macro
        current.
      - As SG-2: the limits carry the estimates scaled to 1.0 GHz.
-     - sign-off ``power`` and ``ir`` in the release run release-11: macros
-       17.37 mW of 36.31 mW, the estimates at 1.0 GHz; IR drop 8.67 mV on VSS;
-       the IR report generated from release-11
+     - sign-off ``power`` and ``ir`` in the release run release-12 on
+       route-12: macros 17.37 mW of 36.31 mW, the estimates at 1.0 GHz; IR
+       drop 8.67 mV on VSS; the IR report generated from release-12

@@ -24,7 +24,9 @@ The block comes in two speed grades with one outline, one pin placement and
 order, one grid and one bump pattern, so that either fits the same place in
 the chip's floorplan:
 
-- Release 1.3, the 1.0 GHz grade: ``core_clk`` at 1.000 ns.
+- Release 1.3, the 1.0 GHz grade: ``core_clk`` at 1.000 ns. It is rebuilt
+  from its commit with ``git checkout d906cf3 && make signoff`` (build
+  route-12).
 - Release 1.2, the 900 MHz grade: ``core_clk`` at 1.111 ns. It is rebuilt
   from its commit with ``git checkout 3cabae5 && make signoff``.
 
