@@ -218,6 +218,10 @@ proc order_scan_chains {} {
         puts [format "scan_order: chain %2d %4d flops, shifts across clock nets %4d to %4d, %.0f to %.0f um" \
             $chain [llength $order] $changes_before $changes_after $length_before $length_after]
     }
-    set removed [remove_unloaded [lsort -unique $released]]
+    # Take the released nets in the order of their database ids. Sorting the handles themselves orders them by
+    # memory address, which moves with the process's address layout, and the destroyed cells' ids are then
+    # handed to the clock tree's and the repairs' new cells in a different order from run to run.
+    set released [lmap pair [lsort -integer -unique -index 0 [lmap net $released {list [$net getId] $net}]] {lindex $pair 1}]
+    set removed [remove_unloaded $released]
     puts "scan_order: shifts across clock nets $total_before to $total_after, $removed unloaded buffers taken out"
 }

@@ -26,11 +26,12 @@ macro_mw.fakeregfile_64x64 = 0.667
 # longest bound on a clock-domain crossing or an asynchronous input
 max_delay_ns = 1.0
 
-# core clock 900 MHz and ring clock 100 MHz in functional and memory BIST modes
+# core clock 1.0 GHz (the speed grade of release 1.3 on; the specification's 900 MHz part is release 1.2)
+# and ring clock 100 MHz, in functional and memory BIST modes
 [[timing.clock]]
 name = "core_clk"
 modes = ["func", "mbist"]
-period_ns = 1.111
+period_ns = 1.000
 uncertainty_ns = [0.010, 0.033]
 
 [[timing.clock]]
@@ -93,8 +94,19 @@ max = 2300
 figure = "bench_cu16_interval_cycles"
 max = 650
 
-# outline fixed at RTL freeze: 267 x 178 um (3:2, long side east-west), sized for 52% utilization at placement
+# every 32x32 unit, the all-escape one too
+[[goal]]
+figure = "bench_escape32_interval_cycles"
+max = 2300
+
+# compact outline: 3:2, long side east-west, 52% placed utilization, with at least 10% less placed standard-cell
+# area than release 1.3 (about 14,150 um2 with spares, 10,286 um2 of macros): about 260.4 x 173.6 um, 45,204 um2
+# (release 1.3: 267 x 178 um, 47,526 um2)
 [[goal]]
 figure = "die_area_um2"
-min = 47526
-max = 47526
+max = 45250
+
+# area recovery of the compact outline: at least 10% less standard-cell area than release 1.3 (14,652.4 um2 at sign-off)
+[[goal]]
+figure = "cell_area_um2"
+max = 13187
