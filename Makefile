@@ -52,14 +52,18 @@ export CLOCK_SS_LIBS CLOCK_TT_LIBS CLOCK_FF_LIBS
 
 # Synthesis settings
 SYNTH_LIBS := $(call cell_libs,SS)
-DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+# The kit's cells below unit drive (*xp*, *x1p*) are free: they took synthesis from 12,659 to 10,591 um2 and the
+# placement from 13,834 to 12,198 um2 at the same setup slack (runs/backend_9.rst, runs synth-20 and place-20)
+DONT_USE_CELLS := SDF* ICG* DFFHQx4*
 CORE_PERIOD_PS := 1000
+# ABC's script: the platform's delay script
+ABC_SCRIPT ?= $(FLOW_HOME)/scripts/abc_speed.script
 ABC_DRIVER_CELL := BUFx2_ASAP7_75t_L
 ABC_LOAD_FF := 3.898
 TIEHI_CELL_AND_PORT := TIEHIx1_ASAP7_75t_L H
 TIELO_CELL_AND_PORT := TIELOx1_ASAP7_75t_L L
 MIN_BUF_CELL_AND_PORTS := BUFx2_ASAP7_75t_L A Y
-export SYNTH_LIBS DONT_USE_CELLS CORE_PERIOD_PS ABC_DRIVER_CELL ABC_LOAD_FF
+export SYNTH_LIBS DONT_USE_CELLS CORE_PERIOD_PS ABC_SCRIPT ABC_DRIVER_CELL ABC_LOAD_FF
 export TIEHI_CELL_AND_PORT TIELO_CELL_AND_PORT MIN_BUF_CELL_AND_PORTS
 
 # Layout settings
@@ -158,7 +162,7 @@ $(CLOCK_GATE_VIEWS)/%.lib: $(LIB_DIR)/%.lib scripts/clock_gate_views.py
 # Stage 1: synthesis
 synth: $(FLOW_OUT)/1_synth.v
 $(FLOW_OUT)/1_synth.inputs: $(RTL_FILES) flow/synth.tcl $(SLOW_MACRO_LIBS) FORCE
-	$(call record,$(RTL_FILES) flow/synth.tcl $(SLOW_MACRO_LIBS),$(SYNTH_LIBS) $(DONT_USE_CELLS) $(CORE_PERIOD_PS))
+	$(call record,$(RTL_FILES) flow/synth.tcl $(SLOW_MACRO_LIBS),$(SYNTH_LIBS) $(DONT_USE_CELLS) $(CORE_PERIOD_PS) $(ABC_SCRIPT))
 $(FLOW_OUT)/1_synth.v: $(FLOW_OUT)/1_synth.inputs
 	$(call run,1_synth,yosys -c flow/synth.tcl)
 

@@ -120,8 +120,8 @@ Findings
        single-port macro needs a second access, and an all-escape CU with the
        vertical scan winning overran the emit budget.
      - Traceback writes the traced states into the losing scan's map half.
-       Emit reads four positions a cycle, and quantizes two escapes a cycle
-       for 32x32.
+       Emit reads four positions a cycle and two escapes' levels a cycle,
+       which stage C has written over the samples of a 32x32 CU.
      - ``test=escape32``
    * - DR-12
      - minor

@@ -289,8 +289,10 @@ small CU can be in stage A while two others occupy both records.
 
 For 8x8 and 16x16 CUs stage C also writes each sample's three escape levels
 into the horizontal map half, so that the sample half is released at the end of
-C. A 32x32 CU keeps its sample half to the end of F, which quantizes its escaped
-samples again from the sample RAM, two a cycle.
+C. A 32x32 CU has no free map words, so stage C writes the levels of each sample
+word over that word in the sample half, in a cycle in which it does not read.
+Each word is read once, before its levels are written. The CU keeps its sample
+half to the end of F, which reads the levels from there.
 
 Stage E writes the traced states into the losing scan's map half, which is idle
 after D, and F reads the runs forwards from there and the index values from the
@@ -324,7 +326,10 @@ instance                    macro                   word layout
 =========================== ======================= ===========================================
 ``u_smp_ram0``, ``1``       fakeram_256x128         word ``r / 4`` holds raster samples
                                                     ``r`` to ``r + 3``, sample ``j`` in
-                                                    bits ``30j+29:30j`` as on ``smp_data``
+                                                    bits ``30j+29:30j`` as on ``smp_data``.
+                                                    For 32x32, after C, the same bits hold
+                                                    sample ``j``'s levels as
+                                                    ``{level2, level1, level0}``
 ``u_map_h0``, ``1``,        fakeram_256x128         word ``p / 4`` holds positions ``p`` to
 ``u_map_v0``, ``1``                                 ``p + 3`` of the scan, position ``j`` in
                                                     bits ``32j+31:32j``: [4:0] ``n``,

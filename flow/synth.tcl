@@ -105,7 +105,7 @@ set lib_args {}
 foreach lib $libs {
     lappend lib_args -liberty $lib
 }
-abc -script $::env(FLOW_HOME)/scripts/abc_speed.script {*}$lib_args {*}$dont_use -constr $constr -D $::env(CORE_PERIOD_PS)
+abc -script $::env(ABC_SCRIPT) {*}$lib_args {*}$dont_use -constr $constr -D $::env(CORE_PERIOD_PS)
 
 # Clean up and tie constants
 splitnets

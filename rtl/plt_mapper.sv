@@ -18,7 +18,9 @@ module plt_mapper #(
   input  logic [31*30-1:0] cu_palette,
 
   output logic             smp_ce,
+  output logic             smp_we,
   output logic [7:0]       smp_addr,
+  output logic [127:0]     smp_wdata,
   input  logic [127:0]     smp_rdata,
 
   output logic             map_h_ce,
@@ -43,11 +45,12 @@ module plt_mapper #(
   logic [31*30-1:0] palette;
   logic [5:0]       palette_size;
   logic             split;
-  logic             store_levels;
+  logic             map_levels;
   logic [9:0]       last_position;
 
   logic [7:0]       read_word;
   logic             reading;
+  logic             sample_read;
   logic             feeding;
   logic [2:0]       slot;
   logic [2:0]       issue_slot;
@@ -73,7 +76,9 @@ module plt_mapper #(
   logic [9:0]       level_position;
   logic [7:0]       level_row_number;
   logic [29:0]      level_row [4];
+  logic             level_row_done;
   logic             level_write;
+  logic             level_store;
 
   logic [9:0]       position;
   logic             arrival;
@@ -127,8 +132,9 @@ module plt_mapper #(
   end
 
   // Decode the CU size and the number of passes
-  // Only CUs up to 16x16 store their escape levels in the horizontal half.
-  assign store_levels = size_code != 2'd2;
+  // CUs up to 16x16 store their escape levels in the horizontal half, and
+  // 32x32 CUs over their own samples.
+  assign map_levels = size_code != 2'd2;
 
   always_comb begin
     case (size_code)
@@ -152,16 +158,16 @@ module plt_mapper #(
   // arrives in the first slot of the next.
   always_ff @(posedge gated_clk) begin
     if (rst) begin
-      smp_ce <= 1'b0;
+      sample_read <= 1'b0;
       reading <= 1'b0;
     end else if (start) begin
-      smp_ce <= 1'b1;
+      sample_read <= 1'b1;
       reading <= 1'b1;
     end else if (feeding && slot == issue_slot && reading) begin
-      smp_ce <= 1'b1;
+      sample_read <= 1'b1;
       reading <= read_word != last_position[9:2];
     end else begin
-      smp_ce <= 1'b0;
+      sample_read <= 1'b0;
     end
   end
 
@@ -172,14 +178,20 @@ module plt_mapper #(
     end else if (feeding && slot == issue_slot && reading) begin
       smp_addr <= raster_word(size_code, read_word[7:2], read_word[1:0]);
       read_word <= read_word + 8'd1;
+    end else if (level_row_done) begin
+      smp_addr <= raster_word(size_code, level_position[9:4], level_position[3:2]);
     end
   end
+
+  assign smp_ce = sample_read || level_store;
+  assign smp_we = level_store;
+  assign smp_wdata = {8'd0, level_row[3], level_row[2], level_row[1], level_row[0]};
 
   // Count the slots of the row being fed
   always_ff @(posedge gated_clk) begin
     if (rst) begin
       feeding <= 1'b0;
-    end else if (smp_ce) begin
+    end else if (sample_read) begin
       feeding <= 1'b1;
     end else if (slot == last_slot) begin
       feeding <= 1'b0;
@@ -187,7 +199,7 @@ module plt_mapper #(
   end
 
   always_ff @(posedge gated_clk) begin
-    if (smp_ce) begin
+    if (sample_read) begin
       slot <= '0;
     end else begin
       slot <= slot + 3'd1;
@@ -318,10 +330,34 @@ module plt_mapper #(
     end
   end
 
+  assign level_row_done = result_valid[0] && level_position[1:0] == 2'd3;
+
   // Write a row's levels in the cycle after its last sample's
   // The position has then moved on to the next row.
-  assign level_write = result_valid[1] && level_position[1:0] == 2'd0 && store_levels;
+  assign level_write = result_valid[1] && level_position[1:0] == 2'd0 && map_levels;
   assign level_row_number = level_position[9:2] - 8'd1;
+
+  // Write a 32x32 row's levels over its samples
+  // The write falls in slot 2 of the next row, the one cycle in which the
+  // level registers hold the whole row, and reads are issued only in a row's
+  // last slot. Each word is read once, before its levels exist, so no read
+  // follows their write.
+  always_ff @(posedge gated_clk) begin
+    if (rst) begin
+      level_store <= 1'b0;
+    end else begin
+      level_store <= level_row_done && !map_levels;
+    end
+  end
+
+`ifndef SYNTHESIS
+  // Stop the simulation if a level write ever meets a sample read
+  always_ff @(posedge gated_clk) begin
+    if (!rst && level_store && sample_read) begin
+      $fatal(1, "plt_mapper: a level write meets a sample read at word %0d", smp_addr);
+    end
+  end
+`endif
 
   // Locate each result in its tile
   assign arrival = result_valid[4];

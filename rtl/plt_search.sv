@@ -142,7 +142,9 @@ module plt_search #(
   logic         side_table_busy;
   logic         side_cost_loading;
   logic         mapper_smp_ce;
+  logic         mapper_smp_we;
   logic [7:0]   mapper_smp_addr;
+  logic [127:0] mapper_smp_wdata;
   logic [127:0] mapper_smp_rdata;
   logic         mapper_map_h_ce;
   logic         mapper_map_h_we;
@@ -195,6 +197,7 @@ module plt_search #(
   logic [1:0]   smp_ce;
   logic [1:0]   smp_we;
   logic [7:0]   smp_addr [2];
+  logic [127:0] smp_wdata [2];
   logic [127:0] smp_rdata [2];
   logic [1:0]   map_h_ce;
   logic [1:0]   map_h_we;
@@ -502,7 +505,9 @@ module plt_search #(
     .cu_palette_size (record_palette_size[mapper_half]),
     .cu_palette      (record_palette[mapper_half]),
     .smp_ce          (mapper_smp_ce),
+    .smp_we          (mapper_smp_we),
     .smp_addr        (mapper_smp_addr),
+    .smp_wdata       (mapper_smp_wdata),
     .smp_rdata       (mapper_smp_rdata),
     .map_h_ce        (mapper_map_h_ce),
     .map_h_we        (mapper_map_h_we),
@@ -572,7 +577,6 @@ module plt_search #(
     .final_cost_v      (lane_v_final_cost),
     .final_state_v     (lane_v_final_state),
     .cu_size           (record_size[traceback_half]),
-    .cu_qp             (record_qp[traceback_half]),
     .cu_predictor_size (record_predictor_size[traceback_half]),
     .cu_palette_size   (record_palette_size[traceback_half]),
     .cu_palette        (record_palette[traceback_half]),
@@ -606,7 +610,9 @@ module plt_search #(
     .res_data          (res_data)
   );
 
-  // Route the sample halves
+  // Route the sample halves, written by ingest in A and by the mapper in C
+  // Ingest takes a half only once the mapper has released it, so the write
+  // data is selected by the mapper's access alone.
   for (genvar h = 0; h < 2; h++) begin : g_sample
     logic ingest_access;
     logic mapper_access;
@@ -617,8 +623,9 @@ module plt_search #(
     assign traceback_access = traceback_smp_ce && traceback_half == 1'(h);
 
     assign smp_ce[h] = ingest_access || mapper_access || traceback_access;
-    assign smp_we[h] = ingest_access && ingest_smp_we;
+    assign smp_we[h] = (ingest_access && ingest_smp_we) || (mapper_access && mapper_smp_we);
     assign smp_addr[h] = ({8{ingest_access}} & ingest_smp_addr) | ({8{mapper_access}} & mapper_smp_addr) | ({8{traceback_access}} & traceback_smp_addr);
+    assign smp_wdata[h] = mapper_access ? mapper_smp_wdata : ingest_smp_wdata;
   end
 
   assign mapper_smp_rdata = smp_rdata[mapper_half];
@@ -706,7 +713,7 @@ module plt_search #(
     .ce         (smp_ce[0]),
     .we         (smp_we[0]),
     .addr       (smp_addr[0]),
-    .wdata      (ingest_smp_wdata),
+    .wdata      (smp_wdata[0]),
     .rdata      (smp_rdata[0]),
     .bist_ce    (bist_smp_ram0_ce),
     .bist_we    (bist_smp_ram0_we),
@@ -721,7 +728,7 @@ module plt_search #(
     .ce         (smp_ce[1]),
     .we         (smp_we[1]),
     .addr       (smp_addr[1]),
-    .wdata      (ingest_smp_wdata),
+    .wdata      (smp_wdata[1]),
     .rdata      (smp_rdata[1]),
     .bist_ce    (bist_smp_ram1_ce),
     .bist_we    (bist_smp_ram1_we),

@@ -17,7 +17,6 @@ module plt_traceback (
   input  logic [1:0]     final_state_v,
 
   input  logic [1:0]     cu_size,
-  input  logic [5:0]     cu_qp,
   input  logic [5:0]     cu_predictor_size,
   input  logic [5:0]     cu_palette_size,
   input  logic [31*30-1:0] cu_palette,
@@ -82,7 +81,6 @@ module plt_traceback (
   logic [2:0]   group_mask;
   logic [7:0]   last_word;
   logic [6:0]   last_run_word;
-  logic [5:0]   qp;
   logic [5:0]   palette_size;
   logic [5:0]   predictor_size;
   logic [5:0]   updated_size;
@@ -140,9 +138,6 @@ module plt_traceback (
   logic         w1_last;
   logic         w2_valid;
   logic [63:0]  w2_data;
-  logic [63:0]  w2_levels;
-  logic         w2_quantized;
-  logic [63:0]  w2_word;
   logic         w2_last;
   logic [64:0]  out_word [OUT_DEPTH];
   logic [2:0]   out_count;
@@ -220,9 +215,6 @@ module plt_traceback (
   logic         level_return;
   logic [3:0]   level_return_flags;
 
-  // Quantizer
-  logic [9:0]   quantized [6];
-
   plt_clock_gate u_clock_gate (
     .clk         (clk),
     .enable      (active | start | rst),
@@ -285,7 +277,6 @@ module plt_traceback (
       end_state_h <= final_state_h;
       end_state_v <= final_state_v;
       size <= cu_size;
-      qp <= cu_qp;
       palette_size <= cu_palette_size;
       predictor_size <= cu_predictor_size;
       updated_size <= cu_updated_size;
@@ -583,7 +574,7 @@ module plt_traceback (
     endcase
   end
 
-  // Mask the reuse flags and the palette, and quantize 32x32 escapes
+  // Mask the reuse flags and the palette
   logic [62:0] reuse_mask;
   logic [59:0] palette_pair;
 
@@ -595,23 +586,6 @@ module plt_traceback (
       reuse_mask[entry_index] = 6'(entry_index) < predictor_size;
     end
   end
-
-  for (genvar component = 0; component < 6; component++) begin : g_quantize
-    plt_quantize u_quantize (
-      .clk       (gated_clk),
-      .qp        (qp),
-      .component (w1_data[32*(component/3) + 10*(component%3) +: 10]),
-      .level     (quantized[component])
-    );
-  end
-
-  // Take the quantizer's levels straight into their own register. An empty slot holds color 0, which quantizes to level 0.
-  always_ff @(posedge gated_clk) begin
-    w2_levels <= {2'b0, quantized[5], quantized[4], quantized[3], 2'b0, quantized[2], quantized[1], quantized[0]};
-    w2_quantized <= (w1_part == LEVELS) & size[1];
-  end
-
-  assign w2_word = w2_quantized ? w2_levels : w2_data;
 
   always_ff @(posedge gated_clk) begin
     w2_last <= w1_last;
@@ -650,12 +624,12 @@ module plt_traceback (
     for (int slot = 0; slot < OUT_DEPTH; slot++) begin
       if (out_pop) begin
         if (w2_valid & (3'(slot) == out_count - 3'd1)) begin
-          out_word[slot] <= {w2_last, w2_word};
+          out_word[slot] <= {w2_last, w2_data};
         end else if (slot < OUT_DEPTH - 1) begin
           out_word[slot] <= out_word[slot + 1];
         end
       end else if (w2_valid & (3'(slot) == out_count)) begin
-        out_word[slot] <= {w2_last, w2_word};
+        out_word[slot] <= {w2_last, w2_data};
       end
     end
   end
