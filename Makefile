@@ -212,6 +212,13 @@ $(SPARED): $(FLOW_OUT)/5_3_spares.inputs
 power-sources:
 	python3 scripts/power_sources.py $(FLOORPLAN_SETTINGS) $(SIGNOFF_CONFIG)
 
+# Routing congestion picture of a global-routed database
+CONGESTION_ODB ?= $(FLOW_OUT)/7_1_global_route.odb
+CONGESTION_PICTURE ?= doc/img/congestion.png
+congestion-map:
+	CONGESTION_ODB=$(CONGESTION_ODB) CONGESTION_PICTURE=$(CONGESTION_PICTURE) CONGESTION_RESOLUTION=0.2 \
+	    $(OPENROAD) scripts/congestion_map.tcl | grep -E '^congestion_map: |GRT-0018|Total '
+
 # Checks on a database that is already built (CHECK_ODB)
 CHECK_ODB ?= $(PLACED)
 check-setup:

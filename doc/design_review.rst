@@ -242,3 +242,77 @@ whose run has not passed on release 1.3's build is marked open.
      - sign-off ``power`` and ``ir`` in the release run release-12 on
        route-12: macros 17.37 mW of 36.31 mW, the estimates at 1.0 GHz; IR
        drop 8.67 mV on VSS; the IR report generated from release-12
+
+Compact outline findings (release 2.0)
+--------------------------------------
+
+The plan for release 2.0 (area recovery at 1.0 GHz in a smaller outline) was
+reviewed against the requirements, the locked limits, release 1.3's records
+and the specification's stage table for budget, limit and mode-change faults.
+The last column names the run that covers each finding; a finding whose run
+has not passed on release 2.0's build is marked open.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 10 34 30 20
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - CO-1
+     - serious
+     - A 45,250 um2 die has a 44,292 um2 core, and the utilization check
+       passes up to 54.0%, which leaves 13,631 um2 for standard cells: only
+       3.7% below release 1.3, so that build meets the die-area goal without
+       the recovery.
+     - A locked goal holds sign-off's ``cell_area_um2`` to at most 13,187
+       um2 (release 1.3's 14,652.4 um2 less 10%), and the die is sized at
+       52.0%, not at the tolerance's edge.
+     - open: sign-off goals on ``cell_area_um2`` and ``die_area_um2`` and the
+       utilization check on the release build route-20; the die of 255.6 x
+       170.4 um was sized at 52.0% from place-21 (``runs/backend_9.rst``,
+       section 3)
+   * - CO-2
+     - serious
+     - Two CUs are in flight, so halving the rate of stage A, C or D adds
+       about N/2 to the interval, 512 cycles at 32x32 and 128 at 16x16,
+       against 417 and 132 of headroom (the width-16 run gave 2,446 and 651).
+     - Each candidate's interval is worked out from the stage table before it
+       is built, and the three sustained runs are measured on each RTL change.
+     - the candidate table in ``runs/backend_9.rst``, section 1, and the
+       bench on the frozen RTL: 1,883, 1,883 and 518 cycles
+   * - CO-3
+     - serious
+     - Three quantizers in stage F instead of six add E/2 = 512 cycles to F at
+       32x32, about 2,456 cycles for an all-escape CU, while the workload run
+       and the other goals still pass.
+     - A locked goal holds ``bench_escape32_interval_cycles`` to at most
+       2,300 cycles, and all three sustained runs are named.
+     - the bench on the frozen RTL (all-escape 1,883 cycles); open: the
+       sign-off goal on the release build route-20
+   * - CO-4
+     - serious
+     - Each older release's limits differ from the new lock (a period of
+       1.111 ns or a 47,526 um2 die), so rebuilding it beside the lock folder
+       fails ``lock``, and copying the new limits in fails its own outline or
+       period.
+     - The rebuild commands rebuild an older release in a checkout with no
+       lock folder beside it, where its own committed limits stand, and say
+       what ``lock`` then reports.
+     - the README's section Rebuilding a release; ``signoff lock`` in a
+       checkout of d906cf3 with no lock folder beside it reports that
+       nothing was compared, and the run's ``lock`` check is not applicable
+   * - CO-5
+     - serious
+     - In a 260.4 x 173.6 um die the 50 um bump lattice still holds 24 bumps
+       at release 1.3's offsets from the lower-left corner. The count falls
+       only below 250 um of width (about 23% recovery), so a plan that
+       announced a new bump count would send the package's bump map to be
+       redone for nothing.
+     - The bump count and positions come from the generator, and the
+       integration notes say whether they changed.
+     - ``scripts/power_sources.py`` on the 255.6 x 170.4 um die: 24 bumps at
+       release 1.3's positions (145 VDD and 168 VSS feed points); the
+       integration notes, section Outline and pins

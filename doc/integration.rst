@@ -17,38 +17,55 @@ naming the sign-off run or build that made it:
 - Timing models against the block (in the run records): the hand-off timing
   models compared with the block's own timing.
 
-Speed grades
-------------
+Releases
+--------
 
-The block comes in two speed grades with one outline, one pin placement and
-order, one grid and one bump pattern, so that either fits the same place in
-the chip's floorplan:
+Release 2.0 is the 1.0 GHz block in a smaller outline. It keeps release 1.3's
+ports, protocols, register map, port budgets, clocks and modes, and its pins
+stay on the same edges, on the same layers and in the same order along each
+edge. What the chip sees change is the outline, the pin positions, the grid
+inside the outline, the abstract (LEF) and the timing model. Release 2.0 is
+not a drop-in for release 1.3, so the chip's floorplan must give it its new
+outline.
 
-- Release 1.3, the 1.0 GHz grade: ``core_clk`` at 1.000 ns. It is rebuilt
-  from its commit with ``git checkout d906cf3 && make signoff`` (build
-  route-12).
-- Release 1.2, the 900 MHz grade: ``core_clk`` at 1.111 ns. It is rebuilt
-  from its commit with ``git checkout 3cabae5 && make signoff``.
+The older releases stay available and are rebuilt from their commits:
 
-Between the two, nothing changes at the pins: the same ports in the same
-places on the same layers, the same power pins and straps. What the chip sees
-change is the timing model (the hand-off Liberty at SS, TT and FF of each
-grade, for its period), the clock insertion delays of the new tree, the
-layout inside the outline and, with the macro estimates scaled by frequency,
-the power. The port budgets are the same in absolute time in both grades
-(500 ps on samples, 555 ps on side information and ``res_ready``, 445 ps on
-outputs), so at 1.0 GHz the chip has 111 ps less of each cycle outside those
-budgets. Sign-off's ``frozen`` check compares release 1.3's final layout with
-release 1.2's die area, core rows, macros and pins
-(``signoff/release_1_2_outline.def``).
+- Release 1.3, the 1.0 GHz grade in the 267 x 178 um outline: ``git checkout
+  d906cf3 && make signoff`` (build route-12).
+- Release 1.2, the 900 MHz grade in the same outline: ``git checkout 3cabae5
+  && make signoff``.
+
+Rebuild an older release in a checkout that has no lock folder beside it, so
+that its own committed limits stand. ``signoff lock`` then reports that
+nothing was compared, and sign-off's ``lock`` check has nothing to judge.
+Beside the lock folder of release 2.0 its limits differ from the locked ones
+(release 1.3's 47,526 um2 die against a ceiling of 45,250 um2), so ``lock``
+fails there.
+
+Release 1.3 and release 1.2 share one outline, one pin placement and order,
+one grid and one bump pattern, so either fits the same place in the chip's
+floorplan. Between those two, only the timing model, the clock insertion
+delays, the layout inside the outline and the power change. The port budgets
+are the same in absolute time in every release (500 ps on samples, 555 ps on
+side information and ``res_ready``, 445 ps on outputs), so at 1.0 GHz the chip
+has 111 ps less of each cycle outside them than at 900 MHz. Sign-off's
+``frozen`` check compares release 2.0's final layout with release 1.3's ports
+and their order along each edge (``signoff/release_1_3_outline.def``).
 
 Outline and pins
 ----------------
 
-The block is a 267 x 178 um rectangle (die area 47,526 um2), long side
-east-west. Samples enter on the west edge, side information on the north edge,
-and results leave on the east edge. The ring, clocks, resets and test controls
-are on the south edge, with the two clock pins in its middle third.
+The block is a 255.6 x 170.4 um rectangle (die area 43,554 um2), long side
+east-west. Releases 1.2 and 1.3 are 267 x 178 um (47,526 um2). Samples enter
+on the west edge, side information on the north edge, and results leave on
+the east edge. The ring, clocks, resets and test controls are on the south
+edge, with the two clock pins between the two south macro pairs.
+
+Each edge's pin group keeps its place along the edge in proportion to the
+edge's length: the sample and result pins lie from 3.8 to 80.4 um up the west
+and east edges (4 to 84 um in release 1.3), the side information pins from
+58.8 to 107.7 um along the north edge (61.4 to 112.5 um), and the south pins
+from 150.8 to 189.9 um (157.5 to 198.4 um).
 
 West and east pins are on M4 and M6, north and south pins on M5 and M7, and
 the bits of a bus alternate between the two layers of their edge. The pin table
@@ -66,7 +83,10 @@ lower-left corner, VDD at (0, 0) and the rails alternating in both directions.
 Each bump is a 16 um square pad that feeds its own rail's M9 straps under it.
 These bumps are the only feeds that the block's IR analysis assumes. It has no
 supply ring and no supply pins on lower layers, so you must place the bumps
-exactly on this grid. The IR drop report, sections Grid and Bumps, gives the
+exactly on this grid. The lattice holds 6 x 4 points in release 2.0's
+outline as in release 1.3's, so the 24 bumps keep their positions and rails.
+The column at x = 250 um lies 5.6 um from the east edge, and its pads are
+clipped to the die. The IR drop report, sections Grid and Bumps, gives the
 straps, the via arrays and the feed points of each bump.
 
 The specification allows this level a static drop of 3% of 0.70 V, which is

@@ -431,10 +431,10 @@ def forced_scale(qp, bit, held):
 def check_scale_bits(entries):
     """Every bit of the scale, held at 0 or at 1, moves a level in each field of the level words.
 
-    Stage F quantizes the escapes of a 32x32 CU again, two samples a cycle, so
-    each of the six fields (three components of an even and of an odd escape)
-    needs its own samples. A bit that no phase's scale holds at the other value
-    is left out.
+    Stage C quantizes each component of a 32x32 CU's samples, and stage F emits
+    the stored levels two escapes a word, so each of the six fields (three
+    components of an even and of an odd escape) needs samples of its own. A bit
+    that no phase's scale holds at the other value is left out.
     """
     fields = [[] for _ in range(6)]
     for entry in entries:

@@ -625,3 +625,113 @@ taps and fill. A record of each run is in the file named in the last column.
      - 102,901 placed
      - 267 x 178
      - ``backend_8.rst``
+   * - synth-20
+     - 3d9eeef with the kit's cells below unit drive freed
+     - synthesis
+     -
+     -
+     -
+     -
+     -
+     - 93,407 (10,591.2 um2)
+     -
+     - ``backend_9.rst``
+   * - synth-21
+     - as synth-20, with the platform's area script
+     - synthesis
+     -
+     -
+     -
+     -
+     -
+     - 104,315 (10,765.8 um2)
+     -
+     - ``backend_9.rst``
+   * - synth-22
+     - 3d9eeef with the platform's area script
+     - synthesis
+     -
+     -
+     -
+     -
+     -
+     - 102,198 (12,894.4 um2)
+     -
+     - ``backend_9.rst``
+   * - synth-23
+     - as synth-20, ABC sizing to 1,000 ps
+     - synthesis
+     -
+     -
+     -
+     -
+     -
+     - 93,407 (10,580.5 um2)
+     -
+     - ``backend_9.rst``
+   * - place-20
+     - synth-20
+     - placement
+     - +26.1
+     - 0
+     - +8.9
+     -
+     -
+     - 98,008 (12,197.6 um2)
+     - 267 x 178
+     - ``backend_9.rst``
+   * - grt-20
+     - place-20 with the scan-order fix
+     - global route
+     - 0 violations
+     - 0
+     - 0 violations
+     - 0
+     -
+     -
+     - 267 x 178
+     - ``backend_9.rst``
+   * - cts-r1 to cts-r6
+     - d906cf3 on route-12's ``5_3_spares.odb``
+     - clock trees, six runs
+     -
+     -
+     -
+     -
+     -
+     - same database in all six, ids differ from route-12's
+     - 267 x 178
+     - ``backend_9.rst``
+   * - cts-r7, cts-r8
+     - d906cf3 with the scan-order fix, same input
+     - clock trees, two runs
+     -
+     -
+     -
+     -
+     -
+     - same database in both
+     - 267 x 178
+     - ``backend_9.rst``
+   * - place-21
+     - b56dcd0 (RTL freeze)
+     - placement with spares
+     - +27.9
+     - 0
+     - +9.9
+     -
+     -
+     - 92,769 (11,713.6 um2)
+     - 267 x 178
+     - ``backend_9.rst``
+   * - cts-r9
+     - 021515e on route-20's ``5_3_spares.odb``
+     - clock trees
+     -
+     -
+     -
+     -
+     -
+     - byte-identical to route-20's ``6_cts.odb``
+     - 255.6 x 170.4
+     - ``backend_9.rst``
