@@ -263,8 +263,9 @@ ci-flow:
 
 # Sign-off of the release: the whole flow from the RTL to the hand-off views in build/flow, the sign-off command over
 # every check, the project's own checks on the final database and netlist, and each own check on its bad input.
-# Where the first sign-off run leaves a timing margin of the release unmet (check-margins), the sign-off ECO repairs
-# the final database with that run's parasitics, the views are written again and sign-off runs again.
+# Where the first sign-off run fails or leaves a timing margin of the release unmet (check-margins), the sign-off ECO
+# repairs the final database with that run's parasitics, the views are written again and sign-off runs again (route-20's
+# first sign-off run failed only on one pin's slew, 339 ps against 320 at SS).
 # Every part runs, and any failure fails the target.
 SIGNOFF_JOBS ?= 8
 SIGNOFF_ARGS ?=
@@ -274,8 +275,8 @@ signoff:
 	$(MAKE) --no-print-directory handoff || exit 1; \
 	run=0; \
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || run=1; \
-	if ! $(MAKE) --no-print-directory check-margins; then \
-	    echo "make: a release margin is not met, the sign-off ECO repairs the final database"; \
+	if [ $$run -ne 0 ] || ! $(MAKE) --no-print-directory check-margins; then \
+	    echo "make: the sign-off run failed or a release margin is not met, the sign-off ECO repairs the final database"; \
 	    $(MAKE) --no-print-directory signoff-eco || exit 1; \
 	    $(MAKE) --no-print-directory handoff || exit 1; \
 	    run=0; \
