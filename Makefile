@@ -75,12 +75,15 @@ HOLD_MARGIN_PS := 10
 # stage's repair without a margin left +1.5 ps (run place-4), short of the +10 ps that the placement must show with
 # ideal clocks before routing, and the tree and the global routes take more (runs cts-9 and grt-9).
 SETUP_MARGIN_PS ?= 25
+# Slew margin of every design repair, in percent of the limit. Without one, route-20 kept a 140 um net from one
+# BUFx10 to u_traceback.w2_data[32], which sign-off's extraction put at 339 ps of slew at SS against 320.
+SLEW_MARGIN_PCT := 15
 PLACE_DENSITY := 0.60
 GPL_TIMING_DRIVEN ?= 1
 TREE_BUFFER := BUFx4f_ASAP7_75t_L
 TREE_FANOUT := 24
 FLOW_SDC := constraints/func.sdc constraints/ports.sdc constraints/common.sdc
-export TAP_CELL SCAN_CELL SCAN_OUT_GATE HOLD_MARGIN_PS SETUP_MARGIN_PS PLACE_DENSITY GPL_TIMING_DRIVEN TREE_BUFFER TREE_FANOUT FLOW_SDC
+export TAP_CELL SCAN_CELL SCAN_OUT_GATE HOLD_MARGIN_PS SETUP_MARGIN_PS SLEW_MARGIN_PCT PLACE_DENSITY GPL_TIMING_DRIVEN TREE_BUFFER TREE_FANOUT FLOW_SDC
 
 # Spare cells: clusters of the most used cells and the design's flop on a grid, at half the pitch in the regions of
 # the units' control registers, off macros and off the most crowded tenth of the tiles
@@ -196,7 +199,7 @@ $(FLOW_OUT)/5_1_global_place.odb: $(FLOW_OUT)/5_1_global_place.inputs
 
 place: $(PLACED)
 $(FLOW_OUT)/5_2_place.inputs: $(FLOW_OUT)/5_1_global_place.odb flow/setup.tcl flow/place.tcl $(FLOW_SDC) FORCE
-	$(call record,$(filter-out FORCE,$^),$(SS_LIBS) $(FF_LIBS) $(HOLD_MARGIN_PS) $(SETUP_MARGIN_PS))
+	$(call record,$(filter-out FORCE,$^),$(SS_LIBS) $(FF_LIBS) $(HOLD_MARGIN_PS) $(SETUP_MARGIN_PS) $(SLEW_MARGIN_PCT))
 $(PLACED): $(FLOW_OUT)/5_2_place.inputs
 	$(call run,5_2_place,$(OPENROAD) flow/place.tcl)
 

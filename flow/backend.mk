@@ -23,6 +23,9 @@ CTS_TREE_BUFFER := BUFx16f_ASAP7_75t_SL
 CTS_TREE_FANOUT := 10
 # Clock loads further than this from their driver get repeaters
 CTS_REPEATER_REACH_UM := 60
+# The first repeater behind a clock port stands at most this far from the port. The constraints drive every input
+# through a BUFx2, which took route-20's ring clock to 66.5 ps at SS at a BUFx16f repeater 48 um from its pin.
+CTS_PORT_REACH_UM := 10
 # A balancing chain for a branch further than this from its net's driver starts with a tree buffer beside the
 # driver (0: every chain stands at its branch)
 CTS_INPUT_REACH_UM := 40
@@ -43,6 +46,7 @@ CTS_TREE_SIZES := BUFx4f_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUF
 CTS_BALANCE_SIZES := BUFx2_ASAP7_75t_SL BUFx4f_ASAP7_75t_SL
 export CTS_SIZE_SLEW_PS CTS_SIZE_UPPER_SLEW_PS CTS_TREE_SIZES CTS_BALANCE_SIZES
 export CTS_GATED_TREES CTS_GATE_SPAN_UM CTS_OWN_TREE CTS_TREE_BUFFER CTS_TREE_FANOUT CTS_ARGS CTS_REPEATER_REACH_UM CTS_INPUT_REACH_UM
+export CTS_PORT_REACH_UM
 export CTS_TREE_AVOID_MACROS
 export CTS_TRUNK_BUFFER CTS_TRUNK_SPACING_UM CTS_BUFFERS CTS_ROOT_BUFFER CTS_GATE_SINKS CTS_GATE_CELL
 export CTS_BALANCE_BUFFER CTS_BALANCE_STEP_PS CTS_BALANCE_WINDOW_PS BACKEND_HOLD_MARGIN_PS
@@ -78,7 +82,7 @@ cts: $(FLOW_OUT)/6_cts.odb
 $(FLOW_OUT)/6_cts.inputs: $(SPARED) flow/setup.tcl flow/cts.tcl flow/clock_trunk.tcl flow/fanout_tree.tcl flow/scan_order.tcl flow/backend_common.tcl flow/strap_clearance.tcl \
     $(FLOW_SDC) FORCE
 	$(call record,$(filter-out FORCE,$^),$(SS_LIBS) $(FF_LIBS) $(CTS_TRUNK_BUFFER) $(CTS_TRUNK_SPACING_UM) $(CTS_BUFFERS) \
-	    $(CTS_ROOT_BUFFER) $(CTS_GATE_SINKS) $(CTS_GATE_CELL) $(CTS_BALANCE_BUFFER) $(CTS_BALANCE_STEP_PS) $(CTS_BALANCE_WINDOW_PS) $(CTS_GATED_TREES) $(CTS_GATE_SPAN_UM) $(CTS_OWN_TREE) $(CTS_TREE_BUFFER) $(CTS_TREE_FANOUT) $(CTS_ARGS) $(TREE_BUFFER) $(TREE_FANOUT) $(CTS_REPEATER_REACH_UM) $(CTS_INPUT_REACH_UM) $(CTS_TREE_AVOID_MACROS) \
+	    $(CTS_ROOT_BUFFER) $(CTS_GATE_SINKS) $(CTS_GATE_CELL) $(CTS_BALANCE_BUFFER) $(CTS_BALANCE_STEP_PS) $(CTS_BALANCE_WINDOW_PS) $(CTS_GATED_TREES) $(CTS_GATE_SPAN_UM) $(CTS_OWN_TREE) $(CTS_TREE_BUFFER) $(CTS_TREE_FANOUT) $(CTS_ARGS) $(TREE_BUFFER) $(TREE_FANOUT) $(CTS_REPEATER_REACH_UM) $(CTS_PORT_REACH_UM) $(CTS_INPUT_REACH_UM) $(CTS_TREE_AVOID_MACROS) \
 	    $(CTS_SIZE_SLEW_PS) $(CTS_SIZE_UPPER_SLEW_PS) $(CTS_TREE_SIZES) $(CTS_BALANCE_SIZES) $(SETUP_MARGIN_PS))
 $(FLOW_OUT)/6_cts.odb: $(FLOW_OUT)/6_cts.inputs
 	$(call run,6_cts,$(OPENROAD) flow/cts.tcl)
@@ -86,7 +90,7 @@ $(FLOW_OUT)/6_cts.odb: $(FLOW_OUT)/6_cts.inputs
 # Stage 7: global route with repair, then fill and detailed route
 global_route: $(FLOW_OUT)/7_1_global_route.odb
 $(FLOW_OUT)/7_1_global_route.inputs: $(FLOW_OUT)/6_cts.odb flow/setup.tcl flow/route.tcl flow/backend_common.tcl flow/strap_clearance.tcl $(FLOW_SDC) FORCE
-	$(call record,$(filter-out FORCE,$^),$(SS_LIBS) $(FF_LIBS) $(ROUTE_ADJUSTMENT) $(ROUTE_HOLD_MARGIN_PS) $(SETUP_MARGIN_PS))
+	$(call record,$(filter-out FORCE,$^),$(SS_LIBS) $(FF_LIBS) $(ROUTE_ADJUSTMENT) $(ROUTE_HOLD_MARGIN_PS) $(SETUP_MARGIN_PS) $(SLEW_MARGIN_PCT))
 $(FLOW_OUT)/7_1_global_route.odb: $(FLOW_OUT)/7_1_global_route.inputs
 	$(call run,7_1_global_route,ROUTE_STAGE=global $(OPENROAD) flow/route.tcl)
 
@@ -172,7 +176,7 @@ else
 # Stage 8: timing ECO on the routed database
 eco: $(FLOW_OUT)/8_4_eco.odb
 $(FLOW_OUT)/8_eco.inputs: $(FLOW_OUT)/7_2_route.odb flow/setup.tcl flow/eco.tcl flow/detail_route.tcl flow/extract.tcl flow/backend_common.tcl $(FLOW_SDC) FORCE
-	$(call record,$(filter-out FORCE,$^),$(SS_LIBS) $(FF_LIBS) $(RCX_RULES) $(BACKEND_HOLD_MARGIN_PS) $(FILL_CELLS) $(SETUP_MARGIN_PS))
+	$(call record,$(filter-out FORCE,$^),$(SS_LIBS) $(FF_LIBS) $(RCX_RULES) $(BACKEND_HOLD_MARGIN_PS) $(FILL_CELLS) $(SETUP_MARGIN_PS) $(SLEW_MARGIN_PCT))
 $(FLOW_OUT)/8_eco.odb: $(FLOW_OUT)/8_eco.inputs
 	$(call run,8_1_eco_repair,ECO_ROUND=1 $(OPENROAD) flow/eco.tcl)
 	@if [ -e $(FLOW_OUT)/8_1_eco_repair.odb ]; then \
@@ -181,7 +185,7 @@ $(FLOW_OUT)/8_eco.odb: $(FLOW_OUT)/8_eco.inputs
 
 # Second round on the first round's routes, which moved clock wires and shifted hold by up to 25 ps in run route-3
 $(FLOW_OUT)/8_4_eco.inputs: $(FLOW_OUT)/8_eco.odb flow/setup.tcl flow/eco.tcl flow/detail_route.tcl flow/extract.tcl flow/backend_common.tcl $(FLOW_SDC) FORCE
-	$(call record,$(filter-out FORCE,$^),$(SS_LIBS) $(FF_LIBS) $(RCX_RULES) $(BACKEND_HOLD_MARGIN_PS) $(FILL_CELLS) $(SETUP_MARGIN_PS))
+	$(call record,$(filter-out FORCE,$^),$(SS_LIBS) $(FF_LIBS) $(RCX_RULES) $(BACKEND_HOLD_MARGIN_PS) $(FILL_CELLS) $(SETUP_MARGIN_PS) $(SLEW_MARGIN_PCT))
 $(FLOW_OUT)/8_4_eco.odb: $(FLOW_OUT)/8_4_eco.inputs
 	$(call run,8_3_eco_repair,ECO_ROUND=2 $(OPENROAD) flow/eco.tcl)
 	@if [ -e $(FLOW_OUT)/8_3_eco_repair.odb ]; then \

@@ -472,8 +472,10 @@ proc split_long_net {net master reach prefix} {
         }
         set cx [expr {$cx / [llength $group]}]
         set cy [expr {$cy / [llength $group]}]
+        # A port's net is driven by the constraints' weak input driver, so its repeater stands next to the port
         set distance [expr {abs($cx - $x0) + abs($cy - $y0)}]
-        set fraction [expr {$distance > 0 ? min(1.0, 0.8 * $reach / $distance) : 1.0}]
+        set step [expr {$driver eq "NULL" ? [dbu $::env(CTS_PORT_REACH_UM)] : 0.8 * $reach}]
+        set fraction [expr {$distance > 0 ? min(1.0, double($step) / $distance) : 1.0}]
         set index [incr ::clock_repeater_count]
         set repeater [odb::dbInst_create $block $master "${prefix}_$index"]
         set branch [odb::dbNet_create $block "${prefix}_${index}_net"]

@@ -110,7 +110,7 @@ foreach inst [$block getInsts] {
 # Repair with the fill taken out, legalizing only new and resized cells
 remove_fillers
 global_route -start_incremental
-repair_design
+repair_design -slew_margin $::env(SLEW_MARGIN_PCT)
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN_PS) -repair_tns 100
 repair_timing -hold -hold_margin $::env(BACKEND_HOLD_MARGIN_PS)
 set locked {}

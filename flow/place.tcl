@@ -21,7 +21,7 @@ estimate_parasitics -placement
 
 # Port buffers and electrical repair
 buffer_ports -buffer_cell BUFx2_ASAP7_75t_L
-repair_design
+repair_design -slew_margin $::env(SLEW_MARGIN_PCT)
 detailed_placement
 estimate_parasitics -placement
 puts "place: worst slack before timing repair"

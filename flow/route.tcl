@@ -31,7 +31,7 @@ if {$stage eq "global"} {
     report_slack global_route_before_repair
 
     # Electrical repair, then setup at the slow corner and hold at the fast one, each legalized and routed again
-    repair_design
+    repair_design -slew_margin $::env(SLEW_MARGIN_PCT)
     global_route -start_incremental
     detailed_placement
     global_route -end_incremental -congestion_report_file [file join $reports 7_1_congestion_design.rpt]
