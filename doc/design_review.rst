@@ -270,10 +270,11 @@ has not passed on release 2.0's build is marked open.
      - A locked goal holds sign-off's ``cell_area_um2`` to at most 13,187
        um2 (release 1.3's 14,652.4 um2 less 10%), and the die is sized at
        52.0%, not at the tolerance's edge.
-     - open: sign-off goals on ``cell_area_um2`` and ``die_area_um2`` and the
-       utilization check on the release build route-20; the die of 255.6 x
-       170.4 um was sized at 52.0% from place-21 (``runs/backend_9.rst``,
-       section 3)
+     - the die of 255.6 x 170.4 um, sized at 52.0% from place-21
+       (``runs/backend_9.rst``, section 3); on route-20, sign-off's goals
+       passed in signoff-20 (``cell_area_um2`` 12,361.0, ``die_area_um2``
+       43,554) and the utilization check gave 52.09%; open until a build of
+       release 2.0 signs off
    * - CO-2
      - serious
      - Two CUs are in flight, so halving the rate of stage A, C or D adds
@@ -290,8 +291,9 @@ has not passed on release 2.0's build is marked open.
        and the other goals still pass.
      - A locked goal holds ``bench_escape32_interval_cycles`` to at most
        2,300 cycles, and all three sustained runs are named.
-     - the bench on the frozen RTL (all-escape 1,883 cycles); open: the
-       sign-off goal on the release build route-20
+     - the bench on the frozen RTL (all-escape 1,883 cycles) and the goal
+       passing in signoff-20 on route-20 (1,883); open until a build of
+       release 2.0 signs off
    * - CO-4
      - serious
      - Each older release's limits differ from the new lock (a period of

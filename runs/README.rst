@@ -735,3 +735,47 @@ taps and fill. A record of each run is in the file named in the last column.
      - byte-identical to route-20's ``6_cts.odb``
      - 255.6 x 170.4
      - ``backend_9.rst``
+   * - route-20
+     - 021515e, ``make signoff`` from a clean checkout
+     - hand-off views and sign-off, exit status 1
+     - +25.1
+     - 0
+     - +10.1
+     - 0
+     - 0
+     - 96,529 placed (12,361.0 um2)
+     - 255.6 x 170.4
+     - ``backend_9.rst``
+   * - signoff-20
+     - route-20
+     - full sign-off, SIGNOFF FAIL: ``electrical``, one pin at 339 ps of slew at SS against 320 (29 checks passed)
+     - +25.1
+     - 0
+     - +10.1
+     -
+     - 0
+     - 96,529 placed
+     - 255.6 x 170.4
+     - ``backend_9.rst``
+   * - route-20b
+     - route-20 with 4047b1b, ``make signoff-eco`` by hand
+     - sign-off ECO repair: the slew violation found, nothing changed; stopped before its route
+     -
+     -
+     -
+     -
+     -
+     -
+     - 255.6 x 170.4
+     - ``backend_9.rst``
+   * - cts-21
+     - 2f8132c's clock script on route-20's ``5_3_spares.odb``
+     - clock trees
+     - 0 violations
+     - 0
+     - -20.9 before repair
+     -
+     -
+     - ring clock's first repeater 7 um from its pin (48 um in route-20)
+     - 255.6 x 170.4
+     - ``backend_9.rst``

@@ -21,7 +21,13 @@ that first holds it and by unit. A register belongs to the unit in its name,
 or to the unit whose output drives the top-level net it is named after. Every
 other cell is shared out among the registers, macros and output ports that its
 outputs reach first. The report is `area_route12.rst <area_route12.rst>`_;
-its main lines follow.
+its main lines follow. It was made so, with one dump for each stage database
+from ``2_floorplan.odb`` (the synthesized netlist with taps) to
+``9_final.odb``::
+
+    AREA_ODB=<build>/flow/9_final.odb AREA_DUMP=dumps/9_final.txt openroad -no_init -exit scripts/area_dump.tcl
+    python3 scripts/area_report.py --rtl rtl --title "..." --out runs/area_route12.rst \
+        --stage synthesis=dumps/2_floorplan.txt --stage scan=dumps/3_scan.txt ... --stage ECO=dumps/9_final.txt
 
 .. list-table:: Standard-cell area of route-12 by stage (um2)
    :header-rows: 1
@@ -414,3 +420,213 @@ wrote a ``6_cts.odb`` byte-identical to route-20's (SHA-256 3b979380...).
 Route-20's synthesized netlist is also byte-identical to place-21's, and its
 floorplan database to the floorplan trial's of section 3, both on the same
 inputs.
+
+5. Run route-20: the first build of release 2.0
+-----------------------------------------------
+
+Route-20 is ``make signoff SIGNOFF_ARGS=--record SIGNOFF_JOBS=10`` from a
+clean clone of commit 021515e with an empty build folder, on 2026-12-27 from
+17:20. The stages to the hand-off views took 2 hours 7 minutes (synthesis 170
+s, global placement 489 s, placement 89 s, spares 10 s, clock trees 401 s,
+global route 418 s, detailed route 2,149 s, ECO round 1 163 + 995 + 1,034 s,
+round 2 156 + 1,046 s, final, GDS, models and SDC 8 minutes), against 3 hours
+6 minutes for route-12. Detailed routing ended with 0 violations after 31,763
+in its first pass (route-12: 28,266). ECO round 1's route stopped on
+DRT-1231 at ``u_side.g_record[0].g_palette[16].color[16]/SI``, a scan input
+that the ECO had not touched, and the retry that routes that pin's net again
+routed clean. Setup at SS after detailed routing was +7.8 ps on the flow's
+own extraction (``u_traceback.w2_data[49]``); round 1 resized 4 cells to +25.1
+ps and added 38 hold buffers, and round 2 added one cell.
+
+Sign-off run signoff-20 (inside route-20, 19:27 to 19:49) ended ``SIGNOFF
+FAIL``: 29 checks passed, ``lock``, ``frozen`` (``pin_order`` and ``ports``, 0
+changes against release 1.3), ``equiv``, ``rtl``, ``slack``, ``clocks``,
+``drc``, ``lvs``, ``power``, ``ir``, ``gatesim``, ``faults`` and all five
+goals among them (cell area 12,361.0 um2 against at most 13,187; die area
+43,554 um2 against at most 45,250; the three intervals 1,883, 518 and 1,883
+cycles). ``electrical`` failed on one pin::
+
+    fail slew/func/SS: 1 pins over; worst u_traceback.w2_data[32]/D 0.339 ns (at most 0.32)
+
+``check-margins`` passed (setup at SS +25.1 ps in func and mbist, hold at FF
++10.1 ps), so ``make signoff`` did not take its sign-off ECO, which it took
+only on a missed margin. The own checks failed 1 of 7: scan shift through
+all 16 chains (13,995 flops), the four-state reset, SLVT (16.5%),
+utilization (52.09% placed with the spares), power (clock network 7.82 mW,
+block 34.88 mW) and the margins passed, and the clock script failed on the
+ring clock::
+
+    check_clocks: FAIL func ss ring_clk: 1 of 84 tree pins over the 60 ps clock slew at SS, ring_clk_repeater_13/A at 66.5 ps
+
+``make signoff`` therefore exited with status 1, and release 2.0 is not
+signed off on route-20.
+
+Causes:
+
+- The slew miss is a data pin in the emit unit, driven by one of the small
+  cells, at 339 ps at SS in sign-off's extraction (325 ps even at FF). The
+  flow's last repair works on its own extraction, and nothing checks the
+  final database against sign-off's slew before sign-off. ``make signoff``
+  now takes the sign-off ECO, which repairs with the sign-off run's
+  parasitics, whenever the first sign-off run fails (commit 4047b1b), not
+  only on a missed margin.
+- In the smaller die some of the ring clock's sinks lie more than 60 um
+  (``CTS_REPEATER_REACH_UM``) from the ``ring_clk`` pin, so the clock script
+  put a repeater chain on the ring clock, which release 1.3's build did not
+  need. Its first repeater (``BUFx16f``) stands 48 um from the pin, and the
+  port's driving cell in the constraints (``BUFx2``) drives that wire and the
+  repeater's input at 66.5 ps at SS. No repair touches clock nets after the
+  clock tree stage. The fix belongs in the clock tree stage: the first
+  repeater behind a clock port must stand close enough to the port, or be
+  small enough, for the port's driving cell. It is not made yet.
+
+Both misses are single pins, and every other target holds on route-20 with
+margin. The sign-off ECO was then run by hand on route-20's build with
+signoff-20's parasitics (run route-20b, ``make signoff-eco``). Its repair
+found the slew violation (``RSZ-0034 Found 1 slew violations``) and changed
+nothing: ``u_traceback.w2_data[32]`` stands at x = 235.5 um by the result
+pins, and its D pin is driven over 140 um by ``place10793``, a ``BUFx10`` at
+x = 96.7 um that the global placement's repair inserted, and a routed net
+with no room for a repeater on its own path is beyond the ECO's
+``repair_design``. The run was stopped before its route, so route-20's final
+database is unchanged.
+
+Fixes for the next build, committed after 021515e:
+
+- Every design repair (placement, global route, ECO) keeps a slew margin of
+  15% of the limit (``SLEW_MARGIN_PCT``), so a net like this one gets its
+  repeater at placement, where the estimate put it under 320 ps.
+- The clock script places the first repeater behind a clock port at most 10
+  um from the port (``CTS_PORT_REACH_UM``).
+- ``make signoff`` takes the sign-off ECO whenever the first sign-off run
+  fails.
+
+None of the three has yet run through a whole build.
+
+.. image:: ../doc/img/routed_route20.png
+   :alt: Route-20's final layout, 255.6 x 170.4 um, the sample, horizontal map
+         and vertical map pairs along the south edge
+
+6. Before and after
+-------------------
+
+Release 1.3 is route-12 with signoff-12; release 2.0 is route-20 with
+signoff-20 and the own checks on it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.3
+     - release 2.0 (route-20)
+   * - standard-cell area at sign-off
+     - 14,652.4 um2
+     - 12,361.0 um2 (-15.6%)
+   * - die
+     - 267 x 178 um, 47,526 um2
+     - 255.6 x 170.4 um, 43,554 um2 (-8.4%)
+   * - utilization, placed with spares; at sign-off
+     - 52.50%; 53.98%
+     - 52.09%; 53.53%
+   * - cells after synthesis; placed at sign-off
+     - 97,099; 102,901
+     - 88,840; 96,529
+   * - flops on the scan chains
+     - 16 chains, 14,168
+     - 16 chains, 13,995
+   * - hold buffers
+     - 2,331 (169.9 um2)
+     - 1,267 (129.3 um2)
+   * - clock gate copies; clock tree buffers
+     - 1,206; 1,104
+     - 1,152; 949
+   * - spares
+     - 71 clusters, 994 cells, 0.91%
+     - 59 clusters, 826 cells, 0.89%
+   * - setup at SS, func / mbist / scan_shift
+     - +21.2 / +25.8 / +475.8 ps
+     - +25.1 / +25.1 / +778.7 ps
+   * - setup at TT, func / mbist
+     - +110.9 / +248.0 ps
+     - +154.5 / +203.0 ps
+   * - setup at FF, func / mbist
+     - +160.2 / +293.0 ps
+     - +204.4 / +261.7 ps
+   * - hold at SS / TT / FF
+     - +26.9 / +18.6 / +7.3 ps
+     - +11.6 / +12.0 / +10.1 ps
+   * - core_clk insertion at SS (own script)
+     - 250.2 to 332.9 ps
+     - 227.8 to 315.2 ps
+   * - register skew at SS (sign-off; own script)
+     - 48.7; 52.3 ps
+     - 50.8; 55.7 ps
+   * - port registers from the mean at SS
+     - 20.0 ps
+     - 15.4 ps (sign-off), 17.6 ps (own script)
+   * - worst tree-pin slew at SS / TT / FF, core clock
+     - 51.3 / 38.7 / 36.9 ps
+     - 55.6 / 43.9 / 40.9 ps
+   * - worst tree-pin slew at SS, ring clock
+     - 34.1 ps
+     - 66.5 ps, over 60 (open)
+   * - data slew
+     - no pin over 320 ps
+     - 1 pin at 339 ps (open)
+   * - SLVT share of cells
+     - 13.2%
+     - 16.5%
+   * - power at the peak workload, TT
+     - 36.31 mW
+     - 34.88 mW
+   * - clock network; sequential; combinational; macros; leakage
+     - 8.06; 6.46; 4.42; 17.37; 0.27 mW
+     - 7.82; 6.37; 3.33; 17.36; 0.22 mW
+   * - static IR drop, VSS / VDD
+     - 8.67 / 4.74 mV
+     - 8.86 / 5.41 mV (1.27%, 0.77%), 24 bumps
+   * - DRC; LVS; router
+     - 0 markers in 258 rules; clean; 0
+     - 0 markers in 258 rules (63,838 in the stock-broken rules); clean; 0
+   * - intervals, workload 32x32 / all escape / 16x16
+     - 1,883 / 1,883 / 518 cycles
+     - 1,883 / 1,883 / 518 cycles
+
+By unit, from `area_route12.rst <area_route12.rst>`_ and
+`area_route20.rst <area_route20.rst>`_ (final databases):
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - release 1.3 (um2)
+     - release 2.0 (um2)
+     - change
+   * - ``u_mapper``
+     - 4,163.8
+     - 3,647.0
+     - -12.4%
+   * - ``u_traceback``
+     - 3,727.4
+     - 2,527.0
+     - -32.2%
+   * - ``u_lane_h`` and ``u_lane_v``
+     - 3,556.9
+     - 3,166.2
+     - -11.0%
+   * - ``u_side``
+     - 1,347.1
+     - 1,293.8
+     - -4.0%
+   * - ``u_select``
+     - 815.9
+     - 736.5
+     - -9.7%
+   * - the rest (memory wrappers, control, BIST, spares)
+     - 1,041.3
+     - 990.5
+     - -4.9%
+   * - all standard cells
+     - 14,652.4
+     - 12,361.0
+     - -15.6%

@@ -7,10 +7,115 @@ every sample to its nearest entry or to escape, searches both traverse scans
 with a four-state trellis priced by CABAC bin costs, and returns the cheaper
 scan's palette, runs, indices, escape levels, updated predictor and cost. The
 block is built flat in ASAP7 with twelve SRAM macros and its own power grid up
-to M9: release 1.3 (commit d906cf3) is the 1.0 GHz speed grade and release
-1.2 (commit 3cabae5) the 900 MHz part, both signed off.
+to M9. Release 1.3 (commit d906cf3) is the 1.0 GHz speed grade and release
+1.2 (commit 3cabae5) the 900 MHz part, both signed off in a 267 x 178 um
+outline. Release 2.0, the 1.0 GHz block in a 255.6 x 170.4 um outline with
+15.6% less standard-cell area, is built (route-20) but not yet signed off:
+two pins miss their slew limits (section Release 2.0).
 
 ![Routed layout](doc/img/routed.png)
+
+## Release 2.0: area recovery in a compact outline
+
+Release 2.0 recovers 15.6% of release 1.3's standard-cell area and takes the
+outline that the smaller placement needs at 52% utilization. Function, ports,
+protocols, the register map, the twelve macros, `MAP_WIDTH` 32, the 1.000 ns
+period and every other target stay as in release 1.3. The ports keep their
+edges, layers and order along each edge, while the outline, the pin positions
+and the grid change, so release 2.0 is not a drop-in for release 1.3, which
+stays the drop-in 1.0 GHz part. The record is
+[runs/backend_9.rst](runs/backend_9.rst), and the area analysis of release
+1.3 by unit, kind and stage is
+[runs/area_route12.rst](runs/area_route12.rst).
+
+What changed, each against the item of the area analysis that it answers:
+
+- The flow's list of cells not to use no longer bars the kit's cells below
+  unit drive (`*xp*`, `*x1p*`), for the logic rows of the analysis: the small
+  inverting gates took synthesis from 12,659 to 10,591 um2 and the placement
+  from 13,834 to 12,198 um2 at the same setup slack (runs synth-20 and
+  place-20), and the hold repair takes the kit's HB delay cells (1,060 hold
+  buffers at global route against 1,854).
+- For 32x32 CUs, stage C writes each sample word's escape levels over the
+  samples in the sample half, and stage F reads them there instead of
+  quantizing the escaped samples again, for the emit unit's quantizer row of
+  the analysis (`u_traceback.w2_levels`, 653 um2 with its logic): six
+  quantizers and 173 flops fewer, 449 um2 less at synthesis, intervals and
+  latency unchanged. A simulation assertion stops the bench if a level write
+  meets a sample read.
+- The outline is sized at the freeze for 52.0% placed utilization: 255.6 x
+  170.4 um (43,554 um2, against 47,526 um2), with the macros in release 1.3's
+  arrangement, the pin groups on the same edges in the same order and their
+  spans scaled to the new edges, and the bumps generated again (24 bumps at
+  release 1.3's positions).
+- The scan-order step of the clock tree stage destroyed the buffers that it
+  frees in the order of their handles, which are memory addresses, so the
+  ids of the clock tree's and the repairs' new cells, and with them the
+  global route guides' order and the detailed route, changed from run to
+  run. It now takes them in id order, and route-20's clock tree stage
+  repeats byte for byte on the same input.
+- Sign-off's `[frozen]` check starts from release 1.3's die area, rows,
+  macros and pins (`signoff/release_1_3_outline.def`, written by
+  `scripts/frozen_start.py` from route-12's final DEF) and keeps `pin_order`
+  and `ports`.
+
+**RTL freeze.** The RTL of release 2.0 was frozen at commit b56dcd0, for the
+area recovery of the analysis: the escape levels stored in stage C are its
+only change over release 1.3's RTL. The testbench is locked as release 1.2's,
+and its eleven runs pass with the intervals unchanged.
+
+**Status: not signed off.** Run route-20 is `make signoff SIGNOFF_ARGS=--record
+SIGNOFF_JOBS=10` from a clean checkout of the frozen commit 021515e with an
+empty build folder, on 2026-12-27 from 17:20 to 19:58. Its stages took 2
+hours 7 minutes, and it exited with status 1:
+
+- sign-off run signoff-20 ended `SIGNOFF FAIL` with 29 checks passed and
+  `electrical` failed on one data pin, `u_traceback.w2_data[32]/D` at 339 ps
+  of slew at SS against 320 ps (a 140 um net from one `BUFx10` that the
+  placement's repair inserted). `lock`, `frozen` (pin order and ports against
+  release 1.3), `equiv`, `rtl`, `slack`, `clocks`, `drc`, `lvs`, `power`,
+  `ir`, `gatesim`, `faults` and all five goals passed, the cell area goal at
+  12,361.0 um2 (at most 13,187) and the die area goal at 43,554 um2 (at most
+  45,250);
+- `check-margins` passed (setup at SS +25.1 ps in func and mbist, hold at FF
+  +10.1 ps), so the sign-off ECO, which `make signoff` took only on a missed
+  margin, did not run; run by hand on route-20's build afterwards, its
+  repair found the slew violation and changed nothing, and it was stopped;
+- the own checks failed 1 of 7: the clock script found the ring clock's
+  first repeater at 66.5 ps of slew at SS (limit 60 ps), 48 um from the
+  `ring_clk` pin, which the constraints drive through a `BUFx2`. Scan shift
+  (16 chains, 13,995 flops), the four-state reset, SLVT (16.5%), utilization
+  (52.09%), power (7.82 and 34.88 mW) and the margins passed, and all seven
+  bad inputs failed their checks.
+
+The fixes are committed after 021515e and have not yet run through a whole
+build: every design repair keeps a slew margin of 15% (`SLEW_MARGIN_PCT`),
+the clock script places the first repeater behind a clock port within 10 um
+of the port (`CTS_PORT_REACH_UM`), and `make signoff` takes the sign-off ECO
+whenever the first sign-off run fails. Release 2.0's commit is the one whose
+clean `make signoff` passes; the rebuild table below names it once it has.
+Figures of route-20 against release 1.3 are in the record, section 6, and
+the area by unit and by stage in [runs/area_route20.rst](runs/area_route20.rst).
+
+## Rebuilding a release
+
+Each release is rebuilt from its commit by one command from a clean checkout:
+
+| release | commit | command |
+| --- | --- | --- |
+| 1.3, 1.0 GHz, 267 x 178 um | d906cf3 | `git checkout d906cf3 && make signoff` |
+| 1.2, 900 MHz | 3cabae5 | `git checkout 3cabae5 && make signoff` |
+| 1.1 | 6d3df63 | `git checkout 6d3df63 && make signoff` |
+| 1.0.1 | ed641e1 | `git checkout ed641e1 && make signoff` |
+| 1.0 | 50d517e | `git checkout 50d517e && make signoff` |
+
+Rebuild one of these releases in a checkout that has no lock folder beside
+it, so that its own committed limits stand. `signoff lock` then reports
+`LOCK N/A` (nothing was compared), and sign-off's `lock` check has nothing to
+judge. Beside the lock folder of release 2.0, an older release fails `lock`,
+because its committed limits are older (a period of 1.111 ns, or a die of
+47,526 um2 against the ceiling of 45,250 um2), and copying the newer limits
+in fails its own outline or period.
 
 ## Release 1.3: the 1.0 GHz speed grade
 
@@ -253,6 +358,13 @@ signoff-12 (commit d906cf3), unless a row names another run; release 1.2's
 
 ## Status
 
+Release 2.0 is open. Its RTL is frozen (commit b56dcd0) and its first build
+route-20 meets the standard-cell area goal (12,361.0 um2, 15.6% below
+release 1.3), the die area goal (43,554 um2), timing with the release margins,
+power, IR drop, DRC, LVS and every interval, but misses the data slew limit on
+one pin and the clock slew limit on the ring clock's first repeater (section
+Release 2.0). The fixes are committed and wait for the next clean build.
+
 The block is signed off at release 1.3 (1.0 GHz) on build route-12: run
 signoff-12 ended `SIGNOFF PASS`, with `lock`, `frozen`, `equiv`, `rtl`,
 `slack`, `clocks`, `electrical`, `routing`, `drc`, `lvs`, `parasitics`,
@@ -292,7 +404,8 @@ Closed:
 
 - The specification, the interface, the reference model and the review table
   (DR-1 to DR-16 and the speed grade's SG-1 to SG-5), with a covering test or
-  run for each finding.
+  run for each finding; the compact outline's CO-1 to CO-5 are listed with
+  their runs, CO-1 and CO-3 open until release 2.0 signs off.
 - The full RTL at `MAP_WIDTH` 32 with STATUS bit 4, and the testbench: eleven
   runs, all passing on the RTL, the synthesized and the final netlists;
   coverage and mutants run in CI.
@@ -318,13 +431,23 @@ Closed:
 
 Open:
 
+- Release 2.0 is not signed off: route-20's `make signoff` exited with status
+  1 on one data pin's slew (339 ps against 320 at SS) and the ring clock's
+  first repeater (66.5 ps against 60 at SS). The repair margin, the clock
+  port reach and the sign-off ECO trigger that answer them have not yet run
+  through a whole build, and the release bars (`--release`), `make docs` and
+  the hand-off views of release 2.0 wait for that build. The IR drop report,
+  the integration figures and the model comparison in the repository are
+  release 1.3's.
 - The timing ECO routes stop on DRT-1231 at a scan flop's SE pin that they
   have not touched (route-10 and route-12, the same pin); the cause inside the
   router was not found. The retry that routes that pin's net again serves, and
   the fallback of routing every net again was not used.
-- Detailed routing does not repeat byte for byte from run to run at the
-  pinned thread count (route-10 and route-12 differ from the clock tree
-  stage on).
+- Route-10 and route-12 differed from the clock tree stage on because the
+  scan-order step destroyed buffers in the order of their memory addresses;
+  it now takes them in id order, and route-20's clock tree stage repeats
+  byte for byte on the same input. Whether detailed routing repeats byte for
+  byte at its pinned thread count has not been tested since.
 - Timing, power and IR drop through the macros rest on their typical-only
   Liberty and the specification's power estimates; the macros' GDS cells are
   empty.
@@ -378,10 +501,13 @@ Other targets:
 | `make signoff` | the release from the RTL to the hand-off views in `build/flow/` and `build/handoff/`, its sign-off, the sign-off ECO and sign-off again when a release margin is missed (`check-margins`), then the own checks and their bad inputs |
 | `make signoff-change` | a metal-only change as release 1.2 was built: the base in `build/base/`, its sign-off and own checks, the change on the base's final database in `build/change/`, its sign-off and own checks ([doc/integration.rst](doc/integration.rst)) |
 | `make spare-picture` | the picture of the spare clusters, `doc/img/spares.png` |
+| `make congestion-map` | the routing congestion picture of the global-routed database, `doc/img/congestion.png` |
 | `make docs DOCS_RUN=... DOCS_BUILD=...` | the IR drop report, the integration figures and the timing model comparison, from a sign-off run and its build |
 | `make clock-power POWER_ODB=... POWER_SPEF=... POWER_REPORT=...` | power by group and the clock network by part and by clock gate, at TT with a sign-off run's activity (`scripts/clock_power.tcl`; an empty `POWER_SPEF` estimates from placement) |
 
-In run route-12, `make signoff` took 3 hours 40 minutes on this machine:
+In run route-20 (release 2.0's first build) the stages to the hand-off views
+took 2 hours 7 minutes and sign-off 22 minutes. In run route-12, `make
+signoff` took 3 hours 40 minutes on this machine:
 the stages to the hand-off views 3 hours 6 minutes (global placement 20
 minutes, the clock trees 10, global routing 13, detailed routing 52 on 10
 threads, the two timing ECO rounds 73 with one DRT-1231 retry), sign-off 25
