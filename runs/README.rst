@@ -779,3 +779,14 @@ taps and fill. A record of each run is in the file named in the last column.
      - ring clock's first repeater 7 um from its pin (48 um in route-20)
      - 255.6 x 170.4
      - ``backend_9.rst``
+   * - grt-22
+     - 2f8132c from route-20's global placement
+     - global route
+     - +27.0 placed, 0 violations routed
+     - 0
+     - 0 violations
+     - 0
+     -
+     - 12,364.6 um2
+     - 255.6 x 170.4
+     - ``backend_9.rst``

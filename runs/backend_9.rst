@@ -501,7 +501,17 @@ Fixes for the next build, committed after 021515e:
 - ``make signoff`` takes the sign-off ECO whenever the first sign-off run
   fails.
 
-None of the three has yet run through a whole build.
+Run grt-22 took the first two through placement, the clock trees and the
+global route, from route-20's global placement with commit 2f8132c. On the
+global route parasitics, where route-20's own global route already showed
+both misses (80.9 ps at the ring clock's first repeater, 314.8 ps at
+``u_traceback.w2_data[32]/D``), grt-22 gives 33.8 and 222.5 ps. The first
+repeater now stands 7 um from the ``ring_clk`` pin. Placed setup at SS is
++27.0 ps (route-20: +23.9 ps), the global route has no overflow and no setup
+or hold violation, and the margin costs 3.9 um2 at placement and 8.5 um2 at
+global route (11,750.4 and 12,364.6 um2 against 11,746.5 and 12,356.1). None
+of the three fixes has yet run through a whole build, so release 2.0's
+sign-off waits for the next clean ``make signoff``.
 
 .. image:: ../doc/img/routed_route20.png
    :alt: Route-20's final layout, 255.6 x 170.4 um, the sample, horizontal map
