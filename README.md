@@ -92,7 +92,10 @@ The fixes are committed after 021515e and have not yet run through a whole
 build: every design repair keeps a slew margin of 15% (`SLEW_MARGIN_PCT`),
 the clock script places the first repeater behind a clock port within 10 um
 of the port (`CTS_PORT_REACH_UM`), and `make signoff` takes the sign-off ECO
-whenever the first sign-off run fails. Release 2.0's commit is the one whose
+whenever the first sign-off run fails. On global route parasitics (run
+grt-22, from route-20's global placement) the first two take the ring
+clock's first repeater from 80.9 to 33.8 ps and the emit unit's pin from
+314.8 to 222.5 ps, for 8.5 um2. Release 2.0's commit is the one whose
 clean `make signoff` passes; the rebuild table below names it once it has.
 Figures of route-20 against release 1.3 are in the record, section 6, and
 the area by unit and by stage in [runs/area_route20.rst](runs/area_route20.rst).
