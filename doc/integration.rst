@@ -26,7 +26,8 @@ stay on the same edges, on the same layers and in the same order along each
 edge. What the chip sees change is the outline, the pin positions, the grid
 inside the outline, the abstract (LEF) and the timing model. Release 2.0 is
 not a drop-in for release 1.3, so the chip's floorplan must give it its new
-outline.
+outline. Release 2.0 is not yet signed off, so the generated figures named
+above are still release 1.3's.
 
 The older releases stay available and are rebuilt from their commits:
 
