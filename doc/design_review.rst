@@ -305,7 +305,9 @@ has not passed on release 2.0's build is marked open.
        what ``lock`` then reports.
      - the README's section Rebuilding a release; ``signoff lock`` in a
        checkout of d906cf3 with no lock folder beside it reports that
-       nothing was compared, and the run's ``lock`` check is not applicable
+       nothing was compared, and the run's ``lock`` check is not applicable;
+       beside release 2.0's lock folder the same checkout fails ``lock`` on
+       its limits file
    * - CO-5
      - serious
      - In a 260.4 x 173.6 um die the 50 um bump lattice still holds 24 bumps

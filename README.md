@@ -115,10 +115,11 @@ Each release is rebuilt from its commit by one command from a clean checkout:
 Rebuild one of these releases in a checkout that has no lock folder beside
 it, so that its own committed limits stand. `signoff lock` then reports
 `LOCK N/A` (nothing was compared), and sign-off's `lock` check has nothing to
-judge. Beside the lock folder of release 2.0, an older release fails `lock`,
-because its committed limits are older (a period of 1.111 ns, or a die of
-47,526 um2 against the ceiling of 45,250 um2), and copying the newer limits
-in fails its own outline or period.
+judge. Beside the lock folder of release 2.0, an older release fails `lock`
+(on a checkout of d906cf3: `LOCK FAIL`, `signoff/plt_search.limits.toml`
+changed), because its committed limits are older (a period of 1.111 ns, or a
+die of 47,526 um2 against the ceiling of 45,250 um2), and copying the newer
+limits in fails its own outline or period.
 
 ## Release 1.3: the 1.0 GHz speed grade
 
