@@ -790,3 +790,14 @@ taps and fill. A record of each run is in the file named in the last column.
      - 12,364.6 um2
      - 255.6 x 170.4
      - ``backend_9.rst``
+   * - drt-r1
+     - 021515e on route-20's ``7_1_global_route.odb``
+     - detailed route, 10 threads
+     -
+     -
+     -
+     -
+     - 0
+     - byte-identical to route-20's ``7_2_route.odb`` and DEF
+     - 255.6 x 170.4
+     - ``backend_9.rst``

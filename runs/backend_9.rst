@@ -419,7 +419,11 @@ folder of its own and while route-20's global route ran (run cts-r9). It
 wrote a ``6_cts.odb`` byte-identical to route-20's (SHA-256 3b979380...).
 Route-20's synthesized netlist is also byte-identical to place-21's, and its
 floorplan database to the floorplan trial's of section 3, both on the same
-inputs.
+inputs. Detailed routing was run a second time on route-20's
+``7_1_global_route.odb`` with the release commit at its pinned 10 threads
+(run drt-r1, 2,164 s against route-20's 2,149 s): the same violation count
+in every pass (31,763, 4,280, 3,042, then 0), and a ``7_2_route.odb`` and
+``7_2_route.def`` byte-identical to route-20's.
 
 5. Run route-20: the first build of release 2.0
 -----------------------------------------------

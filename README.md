@@ -450,8 +450,8 @@ Open:
 - Route-10 and route-12 differed from the clock tree stage on because the
   scan-order step destroyed buffers in the order of their memory addresses;
   it now takes them in id order, and route-20's clock tree stage repeats
-  byte for byte on the same input. Whether detailed routing repeats byte for
-  byte at its pinned thread count has not been tested since.
+  byte for byte on the same input, as does its detailed route (run drt-r1).
+  The ECO rounds and the final stage were not run twice.
 - Timing, power and IR drop through the macros rest on their typical-only
   Liberty and the specification's power estimates; the macros' GDS cells are
   empty.
