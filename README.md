@@ -52,8 +52,9 @@ What changed, each against the item of the area analysis that it answers:
   frees in the order of their handles, which are memory addresses, so the
   ids of the clock tree's and the repairs' new cells, and with them the
   global route guides' order and the detailed route, changed from run to
-  run. It now takes them in id order, and route-20's clock tree stage
-  repeats byte for byte on the same input.
+  run. It now takes them in id order, and route-20's clock tree stage and
+  detailed route each repeat byte for byte on the same input (runs cts-r9
+  and drt-r1).
 - Sign-off's `[frozen]` check starts from release 1.3's die area, rows,
   macros and pins (`signoff/release_1_3_outline.def`, written by
   `scripts/frozen_start.py` from route-12's final DEF) and keeps `pin_order`
