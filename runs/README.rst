@@ -801,3 +801,69 @@ taps and fill. A record of each run is in the file named in the last column.
      - byte-identical to route-20's ``7_2_route.odb`` and DEF
      - 255.6 x 170.4
      - ``backend_9.rst``
+   * - route-21
+     - 8e40965, ``make signoff`` from a clean checkout (release 2.0)
+     - hand-off views, sign-off and own checks, exit status 0
+     - +26.9
+     - 0
+     - +9.1
+     - 0
+     - 0
+     - 96,632 placed (12,370.1 um2)
+     - 255.6 x 170.4
+     - ``backend_9.rst``
+   * - signoff-21
+     - route-21
+     - full sign-off, SIGNOFF PASS (30 checks passed)
+     - +26.9
+     - 0
+     - +9.1
+     -
+     - 0
+     - 96,632 placed
+     - 255.6 x 170.4
+     - ``backend_9.rst``, ``paths_signoff21.rst``
+   * - release-21
+     - route-21, ``--release``
+     - full sign-off with the release bars, SIGNOFF PASS (31 checks passed, ``record`` within tolerance of signoff-21)
+     - +26.9
+     - 0
+     - +9.1
+     -
+     - 0
+     - 96,632 placed
+     - 255.6 x 170.4
+     - ``backend_9.rst``
+   * - cts-r10
+     - 8e40965 on route-21's ``5_3_spares.odb``
+     - clock trees
+     - 0 violations
+     - 0
+     -
+     -
+     -
+     - 5,713 bytes differ from route-21's ``6_cts.odb``; DEF and ``scripts/db_dump.tcl`` dump identical
+     - 255.6 x 170.4
+     - ``backend_9.rst``
+   * - grt-r10
+     - 8e40965 on cts-r10's ``6_cts.odb``
+     - global route
+     - 0 violations
+     - 0
+     - 0 violations
+     - 0
+     -
+     - SPEF at both corners byte-identical to route-21's; database 4,063 bytes apart, dump identical
+     - 255.6 x 170.4
+     - ``backend_9.rst``
+   * - drt-r2
+     - 8e40965 on grt-r10's ``7_1_global_route.odb``
+     - detailed route, 10 threads
+     -
+     -
+     -
+     -
+     - 0
+     - the same violations in every pass; ``7_2_route.def`` byte-identical to route-21's, database 4,074 bytes apart
+     - 255.6 x 170.4
+     - ``backend_9.rst``

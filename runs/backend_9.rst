@@ -233,39 +233,6 @@ with the small cells free, so a delay target of 1,000 ps changes almost
 nothing. Freeing the small cells was then placed in release 1.3's outline
 (run place-20, below).
 
-4. The flow repeats
--------------------
-
-Route-10 and route-12 wrote byte-identical databases up to the spare stage
-and different ones from the clock tree stage on. The clock tree stage was run
-again six times on route-12's ``5_3_spares.odb`` with the commit of release
-1.3, two at a time and under other load, once without address randomization
-(``setarch -R``) and once with 5 kB more environment. All six wrote the same
-``6_cts.odb``, which differs from route-12's own in 4.5 million bytes. Written
-as DEF, the two are identical: the same cells, masters, places and nets.
-Their difference is in the database ids. Four of the new cells
-(``rebuffer10498`` to ``rebuffer10500`` and a ``split`` buffer) have each
-other's ids, and the nets follow.
-
-The clock tree stage first takes out the buffers that the scan chains' new
-order leaves without loads (``scan_order: ... 8 unloaded buffers taken out``),
-and the database gives the ids of destroyed cells to the next cells that are
-created. ``flow/scan_order.tcl`` took those nets in the order of
-``lsort -unique`` on their handles, which are the objects' addresses. Reading
-``5_3_spares.odb`` six times and sorting every net's handle gave six different
-orders. So the order in which the eight buffers were destroyed, and with it
-the ids of the clock tree's and the repairs' new cells, changed with the
-process's address layout. The global router visits nets in id order: route-10
-and route-12 have the same global route guides per net, but in a different
-order within 53,000 of the nets, and detailed routing, which reads them in
-that order, then differs.
-
-``flow/scan_order.tcl`` now takes the released nets in the order of their
-ids. With that change the stage wrote the same ``6_cts.odb`` twice on the same
-input (one run with the larger environment), which differs from the earlier
-runs only in ids, as expected. No other step of the flow sorts database
-handles.
-
 2. Changes, judged at synthesis and at placement
 ------------------------------------------------
 
@@ -413,6 +380,39 @@ the 50 um lattice from the lower-left corner still holds 6 x 4 points, so the
 5.6 um from the east edge, so its pads feed only the straps inside the die,
 and the feed points fall from 163 to 145 on VDD.
 
+4. The flow repeats
+-------------------
+
+Route-10 and route-12 wrote byte-identical databases up to the spare stage
+and different ones from the clock tree stage on. The clock tree stage was run
+again six times on route-12's ``5_3_spares.odb`` with the commit of release
+1.3, two at a time and under other load, once without address randomization
+(``setarch -R``) and once with 5 kB more environment. All six wrote the same
+``6_cts.odb``, which differs from route-12's own in 4.5 million bytes. Written
+as DEF, the two are identical: the same cells, masters, places and nets.
+Their difference is in the database ids. Four of the new cells
+(``rebuffer10498`` to ``rebuffer10500`` and a ``split`` buffer) have each
+other's ids, and the nets follow.
+
+The clock tree stage first takes out the buffers that the scan chains' new
+order leaves without loads (``scan_order: ... 8 unloaded buffers taken out``),
+and the database gives the ids of destroyed cells to the next cells that are
+created. ``flow/scan_order.tcl`` took those nets in the order of
+``lsort -unique`` on their handles, which are the objects' addresses. Reading
+``5_3_spares.odb`` six times and sorting every net's handle gave six different
+orders. So the order in which the eight buffers were destroyed, and with it
+the ids of the clock tree's and the repairs' new cells, changed with the
+process's address layout. The global router visits nets in id order: route-10
+and route-12 have the same global route guides per net, but in a different
+order within 53,000 of the nets, and detailed routing, which reads them in
+that order, then differs.
+
+``flow/scan_order.tcl`` now takes the released nets in the order of their
+ids. With that change the stage wrote the same ``6_cts.odb`` twice on the same
+input (one run with the larger environment), which differs from the earlier
+runs only in ids, as expected. No other step of the flow sorts database
+handles.
+
 On the release build route-20, the clock tree stage was run a second time on
 route-20's own ``5_3_spares.odb`` with the release commit 021515e, in a
 folder of its own and while route-20's global route ran (run cts-r9). It
@@ -424,6 +424,40 @@ inputs. Detailed routing was run a second time on route-20's
 (run drt-r1, 2,164 s against route-20's 2,149 s): the same violation count
 in every pass (31,763, 4,280, 3,042, then 0), and a ``7_2_route.odb`` and
 ``7_2_route.def`` byte-identical to route-20's.
+
+Route-21 (section 6), a clean build of a later commit from an empty build
+folder, wrote a synthesized netlist and floorplan, scan, grid and global
+placement databases byte-identical to route-20's; its placement differs, as
+the slew margin of commit 2f8132c acts there.
+
+The release build's clock tree stage was run a second time on route-21's
+own ``5_3_spares.odb`` with the release commit 8e40965, in a checkout and
+build folder of its own (run cts-r10, 405 s against route-21's 400 s, while
+release-21 ran). Its ``6_cts.odb`` is not byte-identical to route-21's: 5,713
+of its 53,375,157 bytes differ, in nine places. Written as DEF, the two are
+identical, and so are the stage's log messages and the text dumps that
+``scripts/db_dump.tcl`` writes of both databases (199,053 lines: every
+instance's and net's id and name, every net's pins in order with its type
+and flags, every instance's master, place, orientation, status and pin ids,
+and the ports, groups, blockages, modules and rows). The same dump of
+route-20's clock tree database differs from route-21's in 8,444 lines, so
+the dump does tell two different trees apart. The first differing bytes lie
+in a table of small integers just ahead of the block's port names, which the
+dump does not reach; what the table holds and why it differs was not
+found.
+Global routing from cts-r10's database (run grt-r10) printed the same log
+messages and wrote SPEF files byte-identical to route-21's at both corners,
+and a database that differs from route-21's in 4,063 bytes with an
+identical dump (201,957 lines). Detailed routing on grt-r10's database at
+the pinned 10 threads (run drt-r2, 2,157 s against route-21's 2,162 s) gave
+the same violation count in every pass (31,335, 4,653, 3,157, 107, 8, then
+0) and a ``7_2_route.def`` byte-identical to route-21's; its database
+differs in 4,074 bytes, as the global route's did. So the release build's clock tree stage repeats in every
+object, connection and place that the dumps show, and the global and
+detailed routes after it repeat in their parasitics and DEF, but the
+databases do not repeat byte for byte; the run-to-run difference of route-10
+and route-12 (cell ids, and with them the global route guides' order and
+the detailed route) is gone.
 
 5. Run route-20: the first build of release 2.0
 -----------------------------------------------
@@ -521,36 +555,107 @@ sign-off waits for the next clean ``make signoff``.
    :alt: Route-20's final layout, 255.6 x 170.4 um, the sample, horizontal map
          and vertical map pairs along the south edge
 
-6. Before and after
+6. Run route-21: release 2.0
+----------------------------
+
+Route-21 is ``make signoff SIGNOFF_ARGS=--record SIGNOFF_JOBS=10`` from a
+clean clone of commit 8e40965 (the fixes of section 5 on top of the frozen
+outline) with an empty build folder, on 2026-12-27 from 21:31 to 23:43, and
+it exited with status 0. The stages to the hand-off views took 1 hour 42
+minutes (synthesis 152 s, global placement 523 s, placement 89 s, spares 9
+s, clock trees 400 s, global route 466 s, detailed route 2,162 s, ECO round 1
+166 + 484 + 1,060 s, round 2 112 s, final 147 s, GDS, models and SDC 5
+minutes). The synthesized netlist and the global placement are route-20's
+(same RTL and settings; the area dumps of both stages are equal), so the
+fixes act from the placement's repair on.
+
+- Placement: the slew margin added 39 repair buffers (418 against 379) for
+  3.9 um2 (11,750.4 um2 with the spares, against 11,746.5); the utilization
+  check gives 52.09% as before.
+- Clock trees: the ring clock's first repeater (``ring_clk_repeater_13``,
+  ``BUFx16f``) stands 9.2 um from the ``ring_clk`` pin (route-20: 48 um),
+  and the ring clock's worst tree-pin slew is 31.2 ps at SS (route-20: 66.5
+  ps).
+- Global route: no overflow; 1,004 hold buffers (233 came from placement).
+- Detailed route: 31,335 violations in the first pass, 0 at the end.
+- ECO round 1, on the flow's own extraction (setup +19.7 ps, hold -0.1 ps,
+  36 slew, capacitance or fanout violations with the margin, 23 of them
+  slew): 31 buffers on 20 nets, 3 cells resized, 2 swapped in threshold
+  voltage, 30 hold buffers. Its route stopped on
+  DRT-1231 at ``u_mapper.palette[511]/SE`` and
+  ``u_traceback.entry[6][18]/SE``, two scan enables that the ECO had not
+  touched; the retry that routes those two nets again routed clean in 1,060
+  s. Round 2 found setup +26.9 ps, hold +9.1 ps and no slew, capacitance or
+  fanout violation, and copied the database through.
+
+Sign-off run signoff-21 (inside route-21, 23:13 to 23:35) ended ``SIGNOFF
+PASS``: 30 checks passed, with antenna (the kit has no antenna rules),
+rebuilt and levels not applicable, and the record written to
+``runs/signoff.csv``. ``frozen`` kept ``pin_order`` and ``ports`` against
+release 1.3 (0 changes); the five goals passed: standard-cell area 12,370
+um2 (at most 13,187), die area 43,554 um2 (at most 45,250), and the
+intervals 1,883 (workload 32x32), 1,883 (all escape) and 518 cycles (16x16).
+``electrical`` found no pin over a limit (worst slew 309.8 ps at SS against
+320, worst capacitance 16.4 fF against 23.0). ``check-margins`` passed, so
+``make signoff`` took no sign-off ECO. The own checks passed 7 of 7 (scan
+shift through 16 chains of 13,995 flops, four-state reset, the clock script
+in every mode at SS, TT and FF, SLVT 16.4%, utilization 52.09%, power
+7.822 and 34.859 mW, margins), and each of the seven bad inputs failed its
+check.
+
+The release bars passed on the same build: ``signoff run
+signoff/plt_search.toml --release -j 8`` (run release-21, 23:35 to 00:02)
+ended ``SIGNOFF PASS`` with 31 checks passed, ``record`` among them with
+every figure within its tolerance of signoff-21's, and antenna, rebuilt and
+levels not applicable. ``signoff lock`` passes. ``make docs`` from
+release-21 and route-21 wrote the IR drop report (at 1.25 times the
+workload's power 11.07 mV on VSS and 6.76 mV on VDD, against 21 mV; 24
+bumps), the integration figures and the timing models against the block
+(the models within 0.6 ps of the block at SS and 0.5 ps at FF on all 33
+arcs).
+
+The worst setup and hold paths at SS and FF are in
+`paths_signoff21.rst <paths_signoff21.rst>`_, the area by unit, kind and
+stage in `area_route21.rst <area_route21.rst>`_ (dumps of route-21's stage
+databases with ``scripts/area_dump.tcl``, report by
+``scripts/area_report.py``), and the hand-off views' timing models against
+the block in `model_compare.rst <model_compare.rst>`_.
+
+.. image:: ../doc/img/routed.png
+   :alt: Route-21's final layout, 255.6 x 170.4 um, the sample, horizontal map
+         and vertical map pairs along the south edge
+
+7. Before and after
 -------------------
 
-Release 1.3 is route-12 with signoff-12; release 2.0 is route-20 with
-signoff-20 and the own checks on it.
+Release 1.3 is route-12 with signoff-12 and the own checks on it; release
+2.0 is route-21 with signoff-21 and the own checks on it. Route-20's
+figures are in section 5.
 
 .. list-table::
    :header-rows: 1
 
    * - figure
      - release 1.3
-     - release 2.0 (route-20)
+     - release 2.0 (route-21)
    * - standard-cell area at sign-off
      - 14,652.4 um2
-     - 12,361.0 um2 (-15.6%)
+     - 12,370.1 um2 (-15.6%)
    * - die
      - 267 x 178 um, 47,526 um2
      - 255.6 x 170.4 um, 43,554 um2 (-8.4%)
    * - utilization, placed with spares; at sign-off
      - 52.50%; 53.98%
-     - 52.09%; 53.53%
-   * - cells after synthesis; placed at sign-off
+     - 52.09%; 53.55%
+   * - cells after synthesis; standard cells at sign-off
      - 97,099; 102,901
-     - 88,840; 96,529
+     - 88,840; 96,632
    * - flops on the scan chains
      - 16 chains, 14,168
      - 16 chains, 13,995
    * - hold buffers
      - 2,331 (169.9 um2)
-     - 1,267 (129.3 um2)
+     - 1,267 (233 placement, 1,004 global route, 30 ECO)
    * - clock gate copies; clock tree buffers
      - 1,206; 1,104
      - 1,152; 949
@@ -559,55 +664,59 @@ signoff-20 and the own checks on it.
      - 59 clusters, 826 cells, 0.89%
    * - setup at SS, func / mbist / scan_shift
      - +21.2 / +25.8 / +475.8 ps
-     - +25.1 / +25.1 / +778.7 ps
+     - +26.9 / +26.9 / +785.1 ps
    * - setup at TT, func / mbist
      - +110.9 / +248.0 ps
-     - +154.5 / +203.0 ps
+     - +153.1 / +203.2 ps
    * - setup at FF, func / mbist
      - +160.2 / +293.0 ps
-     - +204.4 / +261.7 ps
-   * - hold at SS / TT / FF
+     - +203.5 / +261.7 ps
+   * - hold at SS / TT / FF, every mode
      - +26.9 / +18.6 / +7.3 ps
-     - +11.6 / +12.0 / +10.1 ps
+     - +12.6 / +12.9 / +9.1 ps
    * - core_clk insertion at SS (own script)
      - 250.2 to 332.9 ps
-     - 227.8 to 315.2 ps
+     - 224.8 to 317.7 ps (32.3 ps under 350)
    * - register skew at SS (sign-off; own script)
      - 48.7; 52.3 ps
-     - 50.8; 55.7 ps
-   * - port registers from the mean at SS
+     - 56.0; 61.1 ps
+   * - port registers from the mean at SS (sign-off; own script)
      - 20.0 ps
-     - 15.4 ps (sign-off), 17.6 ps (own script)
+     - 17.1; 18.3 ps
    * - worst tree-pin slew at SS / TT / FF, core clock
      - 51.3 / 38.7 / 36.9 ps
-     - 55.6 / 43.9 / 40.9 ps
-   * - worst tree-pin slew at SS, ring clock
-     - 34.1 ps
-     - 66.5 ps, over 60 (open)
-   * - data slew
-     - no pin over 320 ps
-     - 1 pin at 339 ps (open)
+     - 53.3 / 42.2 / 40.8 ps
+   * - worst tree-pin slew at SS / TT / FF, ring clock
+     - 34.1 ps at SS
+     - 31.2 / 23.3 / 19.5 ps
+   * - data slew; capacitance
+     - no pin over 320 ps (worst 318.8 ps)
+     - no pin over (worst 309.8 ps at SS; 16.4 fF of 23.0)
    * - SLVT share of cells
      - 13.2%
-     - 16.5%
+     - 16.4%
    * - power at the peak workload, TT
      - 36.31 mW
-     - 34.88 mW
+     - 34.86 mW (-1.45 mW)
    * - clock network; sequential; combinational; macros; leakage
      - 8.06; 6.46; 4.42; 17.37; 0.27 mW
-     - 7.82; 6.37; 3.33; 17.36; 0.22 mW
-   * - static IR drop, VSS / VDD
+     - 7.82; 6.37; 3.31; 17.36; 0.22 mW
+   * - static IR drop at the workload's power, VSS / VDD
      - 8.67 / 4.74 mV
      - 8.86 / 5.41 mV (1.27%, 0.77%), 24 bumps
+   * - static IR drop at 1.25 times the power, VSS / VDD
+     - 10.84 / 5.93 mV
+     - 11.07 / 6.76 mV (limit 21 mV)
    * - DRC; LVS; router
      - 0 markers in 258 rules; clean; 0
-     - 0 markers in 258 rules (63,838 in the stock-broken rules); clean; 0
+     - 0 markers in 258 rules (94 of 468 windows; 63,744 markers in the 17
+       stock-broken rules); 0 of 97,182 nets open, 0 shorts; 0
    * - intervals, workload 32x32 / all escape / 16x16
      - 1,883 / 1,883 / 518 cycles
      - 1,883 / 1,883 / 518 cycles
 
 By unit, from `area_route12.rst <area_route12.rst>`_ and
-`area_route20.rst <area_route20.rst>`_ (final databases):
+`area_route21.rst <area_route21.rst>`_ (final databases):
 
 .. list-table::
    :header-rows: 1
@@ -618,29 +727,29 @@ By unit, from `area_route12.rst <area_route12.rst>`_ and
      - change
    * - ``u_mapper``
      - 4,163.8
-     - 3,647.0
-     - -12.4%
+     - 3,651.2
+     - -12.3%
    * - ``u_traceback``
      - 3,727.4
-     - 2,527.0
+     - 2,527.1
      - -32.2%
    * - ``u_lane_h`` and ``u_lane_v``
      - 3,556.9
-     - 3,166.2
-     - -11.0%
+     - 3,167.7
+     - -10.9%
    * - ``u_side``
      - 1,347.1
-     - 1,293.8
-     - -4.0%
+     - 1,295.7
+     - -3.8%
    * - ``u_select``
      - 815.9
-     - 736.5
+     - 736.4
      - -9.7%
    * - the rest (memory wrappers, control, BIST, spares)
      - 1,041.3
-     - 990.5
-     - -4.9%
+     - 992.0
+     - -4.7%
    * - all standard cells
      - 14,652.4
-     - 12,361.0
+     - 12,370.1
      - -15.6%
