@@ -249,8 +249,7 @@ Compact outline findings (release 2.0)
 The plan for release 2.0 (area recovery at 1.0 GHz in a smaller outline) was
 reviewed against the requirements, the locked limits, release 1.3's records
 and the specification's stage table for budget, limit and mode-change faults.
-The last column names the run that covers each finding; a finding whose run
-has not passed on release 2.0's build is marked open.
+The last column names the run that covers each finding.
 
 .. list-table::
    :header-rows: 1
@@ -271,10 +270,10 @@ has not passed on release 2.0's build is marked open.
        um2 (release 1.3's 14,652.4 um2 less 10%), and the die is sized at
        52.0%, not at the tolerance's edge.
      - the die of 255.6 x 170.4 um, sized at 52.0% from place-21
-       (``runs/backend_9.rst``, section 3); on route-20, sign-off's goals
-       passed in signoff-20 (``cell_area_um2`` 12,361.0, ``die_area_um2``
-       43,554) and the utilization check gave 52.09%; open until a build of
-       release 2.0 signs off
+       (``runs/backend_9.rst``, section 3); on release 2.0's build route-21,
+       sign-off's goals passed in signoff-21 and release-21
+       (``cell_area_um2`` 12,370, ``die_area_um2`` 43,554) and the
+       utilization check gave 52.09%
    * - CO-2
      - serious
      - Two CUs are in flight, so halving the rate of stage A, C or D adds
@@ -292,8 +291,8 @@ has not passed on release 2.0's build is marked open.
      - A locked goal holds ``bench_escape32_interval_cycles`` to at most
        2,300 cycles, and all three sustained runs are named.
      - the bench on the frozen RTL (all-escape 1,883 cycles) and the goal
-       passing in signoff-20 on route-20 (1,883); open until a build of
-       release 2.0 signs off
+       passing in signoff-21 and release-21 on release 2.0's build route-21
+       (1,883)
    * - CO-4
      - serious
      - Each older release's limits differ from the new lock (a period of

@@ -26,8 +26,10 @@ stay on the same edges, on the same layers and in the same order along each
 edge. What the chip sees change is the outline, the pin positions, the grid
 inside the outline, the abstract (LEF) and the timing model. Release 2.0 is
 not a drop-in for release 1.3, so the chip's floorplan must give it its new
-outline. Release 2.0 is not yet signed off, so the generated figures named
-above are still release 1.3's.
+outline. Release 2.0 is commit 8e40965, signed off on build route-21, and
+the generated figures named above are release 2.0's (sign-off run release-21
+and build route-21). It is rebuilt by ``git checkout 8e40965 && make
+signoff`` beside its lock folder.
 
 The older releases stay available and are rebuilt from their commits:
 
@@ -193,7 +195,7 @@ gives the share of registers behind clock gates.
 Spare cells and metal-only changes
 ----------------------------------
 
-The block carries 68 clusters of spare cells for changes that keep the base
+The block carries clusters of spare cells for changes that keep the base
 layers. Each cluster holds two scan flops of the design's own type
 (``SDFHx1``), two each of ``NAND2x1``, ``NOR2x1`` and ``INVx1``, one each of
 ``AO21x1``, ``OA21x2``, ``AND2x2``, ``XNOR2x2`` and ``BUFx4f``, all LVT, and a
@@ -205,9 +207,10 @@ the tie cell and net ``spare_NNN_tie`` and ``spare_NNN_tie_net``.
 The clusters stand on a 30 um grid over the core, and on a 15 um grid where
 the register ring, its ring node, the schedule and the control registers of
 the side and traceback units sit. Grid points on a macro or in the most
-crowded tenth of the core's 10 um tiles are left out. Release 1.3 places them
-on its own placement (71 clusters in its build); the picture below shows
-release 1.2's 68, with the clusters that release 1.2's change used in black:
+crowded tenth of the core's 10 um tiles are left out. Each release places
+them on its own placement: 68 clusters in release 1.2, 71 in release 1.3 and
+59 in release 2.0 (826 cells, 0.89% of the standard-cell area). The picture
+below shows release 2.0's 59 (build route-21), none of them used:
 
 .. image:: img/spares.png
    :alt: Spare clusters on the core, dense regions outlined in green, crowded
@@ -217,11 +220,11 @@ A metal-only change is made by ``make signoff-change``: the base layout is
 built from its own sources in ``build/base/``, and the change in
 ``build/change/`` is the base's final database with the change applied
 (``flow/metal_eco.tcl``, stage 8 of a build in ``build/change/``). Release
-1.2 was built so; release 1.3 is a fresh implementation, and its ``make
-signoff`` runs no change stage. The base's sources are checked against
+1.2 was built so; releases 1.3 and 2.0 are fresh implementations, and their
+``make signoff`` runs no change stage. The base's sources are checked against
 ``eco/base_sources.sha256``, which holds release 1.1's RTL for release 1.2's
-change; a change on release 1.3's spares starts by writing the hashes of
-release 1.3's RTL there. Sign-off's ``[frozen]`` entry for a change names the
+change; a change on release 2.0's spares starts by writing the hashes of
+release 2.0's RTL there. Sign-off's ``[frozen]`` entry for a change names the
 base's final database and keeps ``base_layers`` as well. To make the next
 change:
 
@@ -241,7 +244,7 @@ change:
    gives an added register the RTL's name, and routes the touched nets again.
 4. Check ``frozen``, ``equiv`` and ``rtl`` in the release's sign-off run.
 
-After release 1.2's change, these spares are left free:
+After release 1.2's change, these of release 1.2's spares were left free:
 
 =========== ======== ===== ====
 cell        total    used  left

@@ -7,11 +7,11 @@ every sample to its nearest entry or to escape, searches both traverse scans
 with a four-state trellis priced by CABAC bin costs, and returns the cheaper
 scan's palette, runs, indices, escape levels, updated predictor and cost. The
 block is built flat in ASAP7 with twelve SRAM macros and its own power grid up
-to M9. Release 1.3 (commit d906cf3) is the 1.0 GHz speed grade and release
-1.2 (commit 3cabae5) the 900 MHz part, both signed off in a 267 x 178 um
-outline. Release 2.0, the 1.0 GHz block in a 255.6 x 170.4 um outline with
-15.6% less standard-cell area, is built (route-20) but not yet signed off:
-two pins miss their slew limits (section Release 2.0).
+to M9. Release 2.0 (commit 8e40965) is the 1.0 GHz block in a 255.6 x 170.4
+um outline with 15.6% less standard-cell area than release 1.3, signed off on
+build route-21. Release 1.3 (commit d906cf3) stays the drop-in 1.0 GHz part
+and release 1.2 (commit 3cabae5) the 900 MHz part, both signed off in a 267 x
+178 um outline.
 
 ![Routed layout](doc/img/routed.png)
 
@@ -52,9 +52,14 @@ What changed, each against the item of the area analysis that it answers:
   frees in the order of their handles, which are memory addresses, so the
   ids of the clock tree's and the repairs' new cells, and with them the
   global route guides' order and the detailed route, changed from run to
-  run. It now takes them in id order, and route-20's clock tree stage and
-  detailed route each repeat byte for byte on the same input (runs cts-r9
-  and drt-r1).
+  run. It now takes them in id order. On route-20's input the clock tree
+  stage (run cts-r9) and the detailed route (run drt-r1) repeat byte for
+  byte. On route-21's input the clock tree stage (run cts-r10) repeats in
+  every cell, net, id, connection and place (`scripts/db_dump.tcl`), and the
+  global and detailed routes after it write byte-identical parasitics and
+  DEF (runs grt-r10 and drt-r2), while 5,713 bytes of its database differ
+  from route-21's for a cause not found
+  ([runs/backend_9.rst](runs/backend_9.rst), section 4).
 - Sign-off's `[frozen]` check starts from release 1.3's die area, rows,
   macros and pins (`signoff/release_1_3_outline.def`, written by
   `scripts/frozen_start.py` from route-12's final DEF) and keeps `pin_order`
@@ -65,41 +70,102 @@ area recovery of the analysis: the escape levels stored in stage C are its
 only change over release 1.3's RTL. The testbench is locked as release 1.2's,
 and its eleven runs pass with the intervals unchanged.
 
-**Status: not signed off.** Run route-20 is `make signoff SIGNOFF_ARGS=--record
-SIGNOFF_JOBS=10` from a clean checkout of the frozen commit 021515e with an
-empty build folder, on 2026-12-27 from 17:20 to 19:58. Its stages took 2
-hours 7 minutes, and it exited with status 1:
+Release 2.0 is commit 8e40965. It is rebuilt, beside its lock folder, by
 
-- sign-off run signoff-20 ended `SIGNOFF FAIL` with 29 checks passed and
-  `electrical` failed on one data pin, `u_traceback.w2_data[32]/D` at 339 ps
-  of slew at SS against 320 ps (a 140 um net from one `BUFx10` that the
-  placement's repair inserted). `lock`, `frozen` (pin order and ports against
-  release 1.3), `equiv`, `rtl`, `slack`, `clocks`, `drc`, `lvs`, `power`,
-  `ir`, `gatesim`, `faults` and all five goals passed, the cell area goal at
-  12,361.0 um2 (at most 13,187) and the die area goal at 43,554 um2 (at most
-  45,250);
-- `check-margins` passed (setup at SS +25.1 ps in func and mbist, hold at FF
-  +10.1 ps), so the sign-off ECO, which `make signoff` took only on a missed
-  margin, did not run; run by hand on route-20's build afterwards, its
-  repair found the slew violation and changed nothing, and it was stopped;
-- the own checks failed 1 of 7: the clock script found the ring clock's
-  first repeater at 66.5 ps of slew at SS (limit 60 ps), 48 um from the
-  `ring_clk` pin, which the constraints drive through a `BUFx2`. Scan shift
-  (16 chains, 13,995 flops), the four-state reset, SLVT (16.5%), utilization
-  (52.09%), power (7.82 and 34.88 mW) and the margins passed, and all seven
-  bad inputs failed their checks.
+    git checkout 8e40965 && make signoff
 
-The fixes are committed after 021515e and have not yet run through a whole
-build: every design repair keeps a slew margin of 15% (`SLEW_MARGIN_PCT`),
-the clock script places the first repeater behind a clock port within 10 um
-of the port (`CTS_PORT_REACH_UM`), and `make signoff` takes the sign-off ECO
-whenever the first sign-off run fails. On global route parasitics (run
-grt-22, from route-20's global placement) the first two take the ring
-clock's first repeater from 80.9 to 33.8 ps and the emit unit's pin from
-314.8 to 222.5 ps, for 8.5 um2. Release 2.0's commit is the one whose
-clean `make signoff` passes; the rebuild table below names it once it has.
-Figures of route-20 against release 1.3 are in the record, section 6, and
-the area by unit and by stage in [runs/area_route20.rst](runs/area_route20.rst).
+**Release 2.0 is signed off as the requirements define it on build
+route-21.** Run route-21 is that command (`make signoff SIGNOFF_ARGS=--record
+SIGNOFF_JOBS=10`) from a clean checkout of 8e40965 with an empty build
+folder, on 2026-12-27 from 21:31 to 23:43, exit status 0:
+
+- the stages from synthesis to the hand-off views took 1 hour 42 minutes
+  (detailed routing 36 minutes; ECO round 1's route stopped on DRT-1231 at
+  the scan enables of `u_mapper.palette[511]` and
+  `u_traceback.entry[6][18]`, which the ECO had not touched, and the retry
+  that routes those two nets again routed clean in 18 minutes; round 2 had
+  nothing to repair);
+- sign-off run signoff-21 ended `SIGNOFF PASS`: 30 checks passed, `lock`,
+  `frozen` (pin order and ports against release 1.3) and the five goals
+  among them (standard-cell area 12,370 um2 against at most 13,187, die area
+  43,554 um2 against at most 45,250, intervals 1,883, 1,883 and 518 cycles);
+  `antenna`, `rebuilt` and `levels` had nothing to judge, and `record` wrote
+  its figures to `runs/signoff.csv`;
+- `check-margins` passed (setup at SS +26.9 ps in func and mbist, hold at FF
+  +9.1 ps), so the sign-off ECO did not run;
+- the own checks passed (0 of 7 failed: scan shift, four-state reset,
+  clocks, SLVT, utilization, power and the release margins), and each failed
+  on its bad input (`own-checks-bad`, 0 of 7 failed).
+
+The release bars pass on the same build: `signoff run signoff/plt_search.toml
+--release` ended `SIGNOFF PASS` (run release-21, 23:35 to 00:02: 31 checks
+passed, `record` among them with every figure within its tolerance of
+signoff-21's). `signoff lock` passes. Later commits change records and
+documents, not build inputs.
+
+The first build of the frozen outline, route-20 (commit 021515e), missed the
+data slew limit on one pin (339 ps against 320 at SS) and the clock slew
+limit at the ring clock's first repeater (66.5 ps against 60 at SS). Commit
+2f8132c answers both: every design repair keeps a slew margin of 15%
+(`SLEW_MARGIN_PCT`; 39 more placement buffers, 3.9 um2) and the clock script
+places the first repeater behind a clock port within 10 um of it
+(`CTS_PORT_REACH_UM`; route-21's stands 9.2 um from `ring_clk`). Commit
+4047b1b makes `make signoff` take the sign-off ECO whenever the first
+sign-off run fails, not only on a missed margin; route-21 did not need it.
+
+Figures of route-21 (signoff-21 and the own checks on it) against release
+1.3 (route-12, signoff-12):
+
+| figure | release 2.0, route-21 | release 1.3 |
+| --- | --- | --- |
+| outline | 255.6 x 170.4 um, 43,554 um2 | 267 x 178 um, 47,526 um2 |
+| standard-cell area at sign-off | 12,370.1 um2 (-15.6%) | 14,652.4 um2 |
+| setup at SS, func / mbist / scan_shift | +26.9 / +26.9 / +785.1 ps | +21.2 / +25.8 / +475.8 |
+| setup at TT, func / mbist / scan_shift | +153.1 / +203.2 / +852.1 ps | +110.9 / +248.0 / +621.2 |
+| setup at FF, func / mbist / scan_shift | +203.5 / +261.7 / +885.8 ps | +160.2 / +293.0 / +696.9 |
+| hold at SS / TT / FF, every mode | +12.6 / +12.9 / +9.1 ps | +26.9 / +18.6 / +7.3 |
+| core_clk insertion at SS (own script) | 224.8 to 317.7 ps (32.3 ps under 350) | 250.2 to 332.9 |
+| register skew at SS, sign-off; own script | 56.0; 61.1 ps | 48.7; 52.3 |
+| port registers from the mean at SS, sign-off | 17.1 ps | 20.0 |
+| worst tree-pin slew, SS / TT / FF | 53.3 / 42.2 / 40.8 ps (core clock), 31.2 / 23.3 / 19.5 ps (ring clock), none over 60 | 51.3 / 38.7 / 36.9 |
+| slew and capacitance | no pin over (worst slew 309.8 ps of 320) | no pin over (318.8) |
+| power at the peak workload, TT | 34.86 mW (clock 7.82, sequential 6.37, combinational 3.31, macros 17.36, leakage 0.22) | 36.31 mW (8.06, 6.46, 4.42, 17.37, 0.27) |
+| static IR drop, VSS / VDD, at the workload's power; at 1.25 times | 8.86 / 5.41 mV; 11.07 / 6.76 mV (limit 21), 24 bumps | 8.67 / 4.74; 10.84 / 5.93, 24 bumps |
+| DRC, LVS | 0 markers in the 258 judged rules; 0 opens, 0 shorts | the same |
+| SLVT share of standard cells | 16.4% | 13.2% |
+| utilization, placed with spares; at sign-off | 52.09%; 53.55% | 52.50%; 53.98% |
+| cells after synthesis; standard cells at sign-off | 88,840; 96,632 | 97,099; 102,901 |
+| hold buffers; scan chains | 1,267; 16 chains of 13,995 flops | 2,331; 16 of 14,168 |
+| spares | 59 clusters, 826 cells (0.89%) | 71 clusters, 994 cells (0.91%) |
+| throughput, workload 32x32 / all escape / 16x16 | 1,883 / 1,883 / 518 cycles | 1,883 / 1,883 / 518 |
+
+The clock network draws 0.24 mW less and the block 1.45 mW less than in
+release 1.3, both under the targets of 8.67 and 37.7 mW. The scan chains hold
+173 flops fewer, the emit unit's quantizers' registers. The hand-off views in
+`build/handoff/` are route-21's (GDS, LEF with the new outline and pins,
+netlists, SPEF, the three modes' SDC and Liberty at SS, TT and FF); the
+models lie within 0.6 ps of the block at SS and 0.5 ps at FF on all 33 arcs
+([runs/model_compare.rst](runs/model_compare.rst)). `make docs` from
+release-21 wrote the IR drop report and the integration figures. The worst
+setup and hold paths at SS and FF are in
+[runs/paths_signoff21.rst](runs/paths_signoff21.rst), the record of the
+builds is [runs/backend_9.rst](runs/backend_9.rst) (sections 5 to 7), and
+the area by unit and by stage is in
+[runs/area_route21.rst](runs/area_route21.rst).
+
+Open in release 2.0:
+
+- DRT-1231 still stops one ECO route per build at scan pins that the ECO
+  did not touch (route-20 and route-21 alike); the retry serves, and the
+  cause inside the router was not found.
+- Route-21's clock tree database, run again on the same input (cts-r10),
+  equals it in every object that the dump shows but differs in 5,713 bytes
+  of an internal table; the cause was not found. The ECO rounds and the
+  final stage were not run twice for the reproducibility check
+  ([runs/backend_9.rst](runs/backend_9.rst), section 4).
+- As in release 1.3: the macros' typical-only Liberty, estimated power and
+  empty GDS cells; about 97,000 standard cells against the 50,000-cell
+  estimate; DRC judged on one draw of the deck's windows (94 of 468).
 
 ## Rebuilding a release
 
@@ -107,15 +173,17 @@ Each release is rebuilt from its commit by one command from a clean checkout:
 
 | release | commit | command |
 | --- | --- | --- |
+| 2.0, 1.0 GHz, 255.6 x 170.4 um | 8e40965 | `git checkout 8e40965 && make signoff` |
 | 1.3, 1.0 GHz, 267 x 178 um | d906cf3 | `git checkout d906cf3 && make signoff` |
 | 1.2, 900 MHz | 3cabae5 | `git checkout 3cabae5 && make signoff` |
 | 1.1 | 6d3df63 | `git checkout 6d3df63 && make signoff` |
 | 1.0.1 | ed641e1 | `git checkout ed641e1 && make signoff` |
 | 1.0 | 50d517e | `git checkout 50d517e && make signoff` |
 
-Rebuild one of these releases in a checkout that has no lock folder beside
-it, so that its own committed limits stand. `signoff lock` then reports
-`LOCK N/A` (nothing was compared), and sign-off's `lock` check has nothing to
+Release 2.0 is rebuilt beside its lock folder, which holds the same limits
+as its commit (`signoff lock` passes). Rebuild an older release in a
+checkout that has no lock folder beside it, so that its own committed limits
+stand. `signoff lock` then reports `LOCK N/A` (nothing was compared), and sign-off's `lock` check has nothing to
 judge. Beside the lock folder of release 2.0, an older release fails `lock`
 (on a checkout of d906cf3: `LOCK FAIL`, `signoff/plt_search.limits.toml`
 changed), because its committed limits are older (a period of 1.111 ns, or a
@@ -248,8 +316,9 @@ Open in release 1.3:
   the spare stage, but its clock tree database differs (with the same repair
   counts and slack in the stage's report), and the routes and ECO rounds
   after it came out close to route-10's but not equal (setup at SS +21.2
-  against +16.2 ps, hold at FF +7.3 against +1.3 ps). The cause was not
-  looked for.
+  against +16.2 ps, hold at FF +7.3 against +1.3 ps). The cause, found for
+  release 2.0, was the scan-order step's destroy order (section Release
+  2.0).
 - As in release 1.2: the macros' typical-only Liberty, estimated power and
   empty GDS cells; about 100,000 cells against the 50,000 estimate; DRC judged
   on one draw of the deck's windows.
@@ -325,65 +394,62 @@ signoff`. Release 1.1 cut the clock network's power from 10.38 to 7.28 mW
 
 ## Targets and results
 
-Figures are release 1.3's, from build route-12 and its sign-off run
-signoff-12 (commit d906cf3), unless a row names another run; release 1.2's
-(route-8, signoff-8, at 900 MHz) are in brackets where they differ.
+Figures are release 2.0's, from build route-21 and its sign-off run
+signoff-21 (commit 8e40965), unless a row names another run; release 1.3's
+(route-12, signoff-12, at 1.0 GHz in 267 x 178 um) are in brackets where
+they differ.
 
 | target | limit | measured | run |
 | --- | --- | --- | --- |
-| core clock, setup at SS, 5% OCV | 1.000 ns (release 1.2: 1.111 ns), slack >= 0 (release bar: at least +10 ps) | +21.2 ps (func), +25.8 ps (mbist), +475.8 ps (scan_shift) [+16.5, +16.5, +484.0] | signoff-12 |
-| setup at TT and FF | slack >= 0 | +110.9 ps TT, +160.2 ps FF (func); +248.0 and +293.0 ps (mbist); +621.2 and +696.9 ps (scan_shift) [+178.9, +248.7; +301.8, +416.1; +631.6, +712.1] | signoff-12 |
-| hold at SS, TT and FF | slack >= 0 (release bar: at least +2 ps at FF) | +26.9 ps SS, +18.6 ps TT, +7.3 ps FF (func and scan_shift), +10.1 ps FF (mbist) [+15.6, +13.7, +7.5] | signoff-12 |
-| sustained 32x32 interval | 2,300 cycles | 1,883 (peak workload), 1,883 (all escape), 1,883 ns at 1.0 GHz [1,885; 2,094 ns] | signoff-12 bench |
-| sustained 16x16 interval | 650 cycles | 518, 518 ns [519; 577 ns] | signoff-12 bench |
+| core clock, setup at SS, 5% OCV | 1.000 ns, slack >= 0 (release bar: at least +10 ps) | +26.9 ps (func), +26.9 ps (mbist), +785.1 ps (scan_shift) [+21.2, +25.8, +475.8] | signoff-21 |
+| setup at TT and FF | slack >= 0 | +153.1 ps TT, +203.5 ps FF (func); +203.2 and +261.7 ps (mbist); +852.1 and +885.8 ps (scan_shift) [+110.9, +160.2; +248.0, +293.0; +621.2, +696.9] | signoff-21 |
+| hold at SS, TT and FF | slack >= 0 (release bar: at least +2 ps at FF) | +12.6 ps SS, +12.9 ps TT, +9.1 ps FF in every mode [+26.9, +18.6, +7.3] | signoff-21 |
+| standard-cell area | at most 13,187 um2 (release 1.3 less 10%) | 12,370 um2, 15.6% below release 1.3 [14,652.4] | signoff-21 goal |
+| die area | at most 45,250 um2, 3:2, long side east-west | 255.6 x 170.4 um, 43,554 um2 [267 x 178 um, 47,526 um2] | signoff-21 goal |
+| sustained 32x32 interval | 2,300 cycles | 1,883 (peak workload), 1,883 (all escape), 1,883 ns at 1.0 GHz | signoff-21 bench and goals |
+| sustained 16x16 interval | 650 cycles | 518, 518 ns | signoff-21 bench and goals |
 | mapper width | 16 to 32, planned 32 | 32 | `runs/map_width.rst` |
-| placed cells | about 50,000 (estimate) | 102,901 routed, 994 of them spares and their ties [100,338] | signoff-12 |
-| synthesized cells | at most 150,000 | 97,099 (89,722 logic) [96,054] | signoff-12 |
-| proof against the RTL | every register, output and macro input | `rtl` and `equiv` pass | signoff-12 |
-| same outline and pins as release 1.2 | pins, pin order, outline and ports kept | `frozen` passes against release 1.2's outline DEF: 0 changes | signoff-12 |
-| clock insertion at SS | at most 350 ps, release bar 15 ps of margin | 250.2 to 332.9 ps, register mean 303.7 ps (own script), 281.4 ps (sign-off) [231.0 to 306.5] | clock script on route-12, signoff-12 |
-| clock skew | at most 80 ps | 48.7 ps SS (sign-off), 52.3 ps SS and 36.1 ps FF (own script, registers) [46.6, 31.8] | signoff-12, clock script on route-12 |
-| port registers from the mean arrival | within 50 ps | 20.0 ps SS, 11.9 ps FF [11.4, 8.6] | signoff-12 |
-| clock slew | at most 60 ps on every pin of both trees | 38.4 ps at TT on the 14,175 register, gate and macro clock pins (`clocks`) [41.7]; 0 of 16,236 tree pins over 60 ps at SS, TT or FF in every mode, worst 51.3 ps SS, 38.7 ps TT and 36.9 ps FF [54.8, 46.7, 45.9] | signoff-12, clock script on route-12 |
-| slew limit | 320 ps | 0 pins over (worst 318.8 ps at SS) [310.8] | signoff-12 |
-| hold buffers | | 2,331 (308 placement, 1,854 global route, the rest in the ECO rounds) [1,814] | route-12 |
-| clock network power | at most 8.67 mW at 1.0 GHz (7.8 mW at 900 MHz) | 8.06 mW [7.26] | signoff-12 |
-| SLVT share | at most 28% | 13.2% of cells (own check on the final database) [12.5%] | route-12 |
-| utilization | 52% | 52.50% placed with the spares (own check), 53.98% routed [52.21%, 53.51%] | route-12, signoff-12 |
-| spare cells | about 1% of the standard-cell area | 71 clusters, 994 cells, 125.3 um2 (0.91%) [68, 952, 0.88%] | route-12 |
-| outline | 3:2, long side east-west, 47,526 um2 | 267 x 178 um, 47,526 um2 (goal met), as release 1.2 | signoff-12 |
-| signal layers | M1 to M7 | M2 to M7; clock nets above the leaves on M6 and M7; M8 and M9 power only | route-12 |
-| DRC | no violation | 0 markers of the 258 judged rules in the 98 of 486 windows that the deck ran on; 66,117 markers in 19 rules that stock blocks break too are not judged; macros are taken as their LEF pins | signoff-12 |
-| LVS | no mismatch | 0 opens, 0 shorts of 103,295 nets | signoff-12 |
-| static IR drop | 2.4% at the workload's power | 1.24% (VSS 8.67 mV; VDD 4.74 mV), fed at the 24 bumps; 10.84 mV (VSS) and 5.93 mV (VDD) at 1.25 times the power, against 21 mV [7.82, 4.52 mV] | signoff-12 |
-| power at 1.0 GHz, peak workload | at most 37.7 mW (release 1.2: 33.1 mW at 900 MHz) | 36.31 mW (17.37 mW macros, 8.06 mW clock), activity from 23,736 to 33,151 ns of the 32x32 workload run; macro power is the stated estimate at 1.0 GHz [32.58] | signoff-12 |
-| coverage | 90% of lines and branches | 99.9% and 99.9% (`coverage`) | signoff-12, and CI |
-| mutants | 26 of 30, 14 of 20 | 93.3% and 90.0% killed (`mutants`) | signoff-12, and CI |
-| memory BIST faults | each macro | 24 planted faults, each failing the mbist run with its macro named (`faults` passes) | signoff-12 |
+| placed cells | about 50,000 (estimate) | 96,632 standard cells at sign-off, 826 of them spares and their ties [102,901] | route-21 |
+| synthesized cells | at most 150,000 | 88,840 [97,099] | signoff-21 |
+| proof against the RTL | every register, output and macro input | `rtl` and `equiv` pass | signoff-21 |
+| ports and their order along each edge as release 1.3 | pin order and ports kept | `frozen` passes against release 1.3's outline DEF: 0 changes | signoff-21 |
+| clock insertion at SS | at most 350 ps, release bar 15 ps of margin | 224.8 to 317.7 ps, register mean 279.3 ps (own script), 258.5 ps (sign-off) [250.2 to 332.9] | clock script on route-21, signoff-21 |
+| clock skew | at most 80 ps | 56.0 ps SS (sign-off), 61.1 ps SS and 39.0 ps FF (own script, registers) [48.7, 52.3] | signoff-21, clock script on route-21 |
+| port registers from the mean arrival | within 50 ps | 17.1 ps SS, 11.5 ps FF (sign-off) [20.0, 11.9] | signoff-21 |
+| clock slew | at most 60 ps on every pin of both trees | 40.4 ps at TT on the 14,002 register, gate and macro clock pins (`clocks`) [38.4]; 0 of 16,027 core clock and 85 ring clock tree pins over 60 ps at SS, TT or FF in every mode, worst 53.3 ps SS, 42.2 ps TT and 40.8 ps FF [51.3, 38.7, 36.9] | signoff-21, clock script on route-21 |
+| slew limit | 320 ps | 0 pins over (worst 309.8 ps at SS) [318.8] | signoff-21 |
+| hold buffers | | 1,267 (233 placement, 1,004 global route, 30 ECO) [2,331] | route-21 |
+| clock network power | at most 8.67 mW at 1.0 GHz | 7.82 mW [8.06] | signoff-21 |
+| SLVT share | at most 28% | 16.4% of cells (own check on the final database) [13.2%] | route-21 |
+| utilization | 52% | 52.09% placed with the spares (own check), 53.55% routed [52.50%, 53.98%] | route-21 |
+| spare cells | about 1% of the standard-cell area | 59 clusters, 826 cells, 104.1 um2 (0.89%) [71, 994, 0.91%] | route-21 |
+| signal layers | M1 to M7 | M2 to M7; clock nets above the leaves on M6 and M7; M8 and M9 power only | route-21 |
+| DRC | no violation | 0 markers of the 258 judged rules in the 94 of 468 windows that the deck ran on; 63,744 markers in 17 rules that stock blocks break too are not judged; macros are taken as their LEF pins | signoff-21 |
+| LVS | no mismatch | 0 opens of 97,182 nets, 0 shorts | signoff-21 |
+| static IR drop | 2.4% at the workload's power | 1.27% (VSS 8.86 mV; VDD 5.41 mV), fed at the 24 bumps; 11.07 mV (VSS) and 6.76 mV (VDD) at 1.25 times the power, against 21 mV [8.67, 4.74 mV] | signoff-21, release-21 |
+| power at 1.0 GHz, peak workload | at most 37.7 mW | 34.86 mW (17.36 mW macros, 7.82 mW clock), activity from 23,736 to 33,151 ns of the 32x32 workload run; macro power is the stated estimate at 1.0 GHz [36.31] | signoff-21 |
+| coverage | 90% of lines and branches | 99.9% and 99.9% (`coverage`) | signoff-21, and CI |
+| mutants | 26 of 30, 14 of 20 | 28 of 30 and 18 of 20 killed (`mutants`) | signoff-21, and CI |
+| memory BIST faults | each macro | 24 planted faults, each failing the mbist run with its macro named (`faults` passes) | signoff-21 |
 
 ## Status
 
-Release 2.0 is open. Its RTL is frozen (commit b56dcd0) and its first build
-route-20 meets the standard-cell area goal (12,361.0 um2, 15.6% below
-release 1.3), the die area goal (43,554 um2), timing with the release margins,
-power, IR drop, DRC, LVS and every interval, but misses the data slew limit on
-one pin and the clock slew limit on the ring clock's first repeater (section
-Release 2.0). The fixes are committed and wait for the next clean build.
-
-The block is signed off at release 1.3 (1.0 GHz) on build route-12: run
-signoff-12 ended `SIGNOFF PASS`, with `lock`, `frozen`, `equiv`, `rtl`,
-`slack`, `clocks`, `electrical`, `routing`, `drc`, `lvs`, `parasitics`,
-`power`, `ir`, `gatesim`, `faults` and the goal on the die area passing, and
-the project's own checks on the release's final database passed: scan shift
-through all 16 chains (14,168 flops; the 142 spare flops sit off the chains
-with their scan enable tied low), four-state reset of the RTL and the
-netlist, the clock script in every mode at SS, TT and FF, SLVT share,
-utilization, the power targets at 1.0 GHz and the release margins. Each own
-check's bad input fails it as it should (`own-checks-bad`). The hand-off
-views in `build/handoff/` were built by the same run. The release bars pass
-on the same build (run release-12, `SIGNOFF PASS`). Nothing stands in
-[signoff/pending](signoff/pending). Release 1.2 stays signed off at 900 MHz
-on its own commit (section Release 1.2).
+The block is signed off at release 2.0 (1.0 GHz, 255.6 x 170.4 um, commit
+8e40965) on build route-21: run signoff-21 ended `SIGNOFF PASS`, with
+`lock`, `frozen`, `equiv`, `rtl`, `slack`, `clocks`, `electrical`,
+`routing`, `drc`, `lvs`, `parasitics`, `power`, `ir`, `gatesim`, `faults`
+and the five goals (standard-cell area, die area and the three intervals)
+passing, and the project's own checks on the release's final database
+passed: scan shift through all 16 chains (13,995 flops; the 118 spare flops
+sit off the chains with their scan enable tied low), four-state reset of the
+RTL and the netlist, the clock script in every mode at SS, TT and FF, SLVT
+share, utilization, the power targets at 1.0 GHz and the release margins.
+Each own check's bad input fails it as it should (`own-checks-bad`). The
+hand-off views in `build/handoff/` were built by the same run. The release
+bars pass on the same build (run release-21, `SIGNOFF PASS`). Nothing stands
+in [signoff/pending](signoff/pending). Release 1.3 stays signed off as the
+drop-in 1.0 GHz part in 267 x 178 um (build route-12, runs signoff-12 and
+release-12), and release 1.2 at 900 MHz, each on its own commit.
 
 The clock script reads clock gate views whose CLK-to-GCLK arcs keep no
 condition (`scripts/clock_gate_views.py`), so that in the scan shift mode it
@@ -401,67 +467,71 @@ the frozen RTL), made in metal only on release 1.1's layout. Release 1.3
 changes it once more, in the trellis lanes, for the trellis loop's path group
 of the analysis at 1.000 ns (run timing-10, [runs/backend_8.rst](runs/backend_8.rst)
 section 1); function, interfaces and the register map are unchanged, and the
-testbench is locked as release 1.2's. The outline is fixed at 267 x 178 um
-(3:2, long side east-west, die area 47,526 um2), with release 1.2's pins, grid
-and bumps.
+testbench is locked as release 1.2's. Release 2.0 changes it once more
+(commit b56dcd0): stage C stores the 32x32 escape levels over the samples and
+stage F reads them, for the area recovery; function, interfaces, intervals
+and the register map are unchanged. Release 1.3's outline is 267 x 178 um
+with release 1.2's pins, grid and bumps; release 2.0's is 255.6 x 170.4 um
+(3:2, long side east-west, die area 43,554 um2), with the same pins in the
+same order along each edge, scaled spans, the grid laid again and the same
+24 bumps.
 
 Closed:
 
 - The specification, the interface, the reference model and the review table
-  (DR-1 to DR-16 and the speed grade's SG-1 to SG-5), with a covering test or
-  run for each finding; the compact outline's CO-1 to CO-5 are listed with
-  their runs, CO-1 and CO-3 open until release 2.0 signs off.
-- The full RTL at `MAP_WIDTH` 32 with STATUS bit 4, and the testbench: eleven
-  runs, all passing on the RTL, the synthesized and the final netlists;
-  coverage and mutants run in CI.
-- A fresh implementation at 1.000 ns by one `make signoff` from a clean
-  checkout (route-12), in release 1.2's outline and pins (`frozen`).
-- Timing in every mode and corner after extraction: setup +21.2 ps at SS,
-  hold +7.3 ps at FF.
-- Clock power 8.06 mW and the block 36.31 mW at the peak workload at 1.0 GHz.
+  (DR-1 to DR-16, the speed grade's SG-1 to SG-5 and the compact outline's
+  CO-1 to CO-5), with a covering test or run for each finding.
+- The full RTL at `MAP_WIDTH` 32 with STATUS bit 4 and the stored escape
+  levels, and the testbench: eleven runs, all passing on the RTL, the
+  synthesized and the final netlists; coverage and mutants run in CI.
+- The area recovery: 12,370 um2 of standard cells at sign-off, 15.6% below
+  release 1.3 (goal: at least 10%), in a 255.6 x 170.4 um outline sized at
+  52.0% placed utilization (52.09% measured), by one `make signoff` from a
+  clean checkout (route-21), with release 1.3's ports and pin order
+  (`frozen`).
+- Timing in every mode and corner after extraction: setup +26.9 ps at SS,
+  hold +9.1 ps at FF.
+- Clock power 7.82 mW and the block 34.86 mW at the peak workload at 1.0 GHz.
 - Clock trees: no pin of either tree over 60 ps of slew at SS, TT or FF in
-  any mode (worst 51.3 ps at SS), insertion 332.9 ps at the latest (17.1 ps
-  under the limit), skew 48.7 ps, port registers within 20.0 ps of the mean.
+  any mode (worst 53.3 ps at SS), insertion 317.7 ps at the latest (32.3 ps
+  under the limit), skew 56.0 ps, port registers within 17.1 ps of the mean.
 - Routing, DRC and LVS clean; no pin over the slew or capacitance limit.
-- Spare cells: 71 clusters, 994 cells, 0.91% of the standard-cell area, on
-  the release's own placement; `u_regs.table_mixed` is synthesized and on a
-  scan chain.
+- Spare cells: 59 clusters, 826 cells, 0.89% of the standard-cell area, on
+  the release's own placement.
 - Memory BIST covers each of the twelve macros: 24 planted faults, each named
   in BIST_STATUS ([runs/mbist_faults.rst](runs/mbist_faults.rst)).
 - The IR drop report ([doc/ir_report.rst](doc/ir_report.rst)), the
   integration figures and the timing models against the block
   ([runs/model_compare.rst](runs/model_compare.rst)), generated by `make
-  docs` from release-12 and route-12. Static drop is 4.74 mV on VDD and 8.67
-  mV on VSS, against 21 mV at 1.25 times the workload's power.
+  docs` from release-21 and route-21. Static drop at 1.25 times the
+  workload's power is 6.76 mV on VDD and 11.07 mV on VSS, against 21 mV, fed
+  at the same 24 bumps as release 1.3.
+- The flow repeats: the scan-order step destroyed buffers in the order of
+  their memory addresses, so route-10 and route-12 differed from the clock
+  tree stage on; it now takes them in id order. The clock tree stage
+  (cts-r9) and the detailed route (drt-r1) repeat byte for byte on route-20's
+  input, and on route-21's the clock tree stage (cts-r10) repeats in every
+  cell, net, id, connection and place.
 
 Open:
 
-- Release 2.0 is not signed off: route-20's `make signoff` exited with status
-  1 on one data pin's slew (339 ps against 320 at SS) and the ring clock's
-  first repeater (66.5 ps against 60 at SS). The repair margin, the clock
-  port reach and the sign-off ECO trigger that answer them have not yet run
-  through a whole build, and the release bars (`--release`), `make docs` and
-  the hand-off views of release 2.0 wait for that build. The IR drop report,
-  the integration figures and the model comparison in the repository are
-  release 1.3's.
-- The timing ECO routes stop on DRT-1231 at a scan flop's SE pin that they
-  have not touched (route-10 and route-12, the same pin); the cause inside the
-  router was not found. The retry that routes that pin's net again serves, and
-  the fallback of routing every net again was not used.
-- Route-10 and route-12 differed from the clock tree stage on because the
-  scan-order step destroyed buffers in the order of their memory addresses;
-  it now takes them in id order, and route-20's clock tree stage repeats
-  byte for byte on the same input, as does its detailed route (run drt-r1).
-  The ECO rounds and the final stage were not run twice.
+- The timing ECO routes stop on DRT-1231 at scan flops' SE or SI pins that
+  they have not touched (route-10, route-12, route-20, route-21); the cause
+  inside the router was not found. The retry that routes those pins' nets
+  again serves, and the fallback of routing every net again was not used.
+- Route-21's clock tree database run again (cts-r10) differs from route-21's
+  in 5,713 bytes of an internal table, with every object the same; the
+  cause was not found. The ECO rounds and the final stage were not run
+  twice for the reproducibility check.
 - Timing, power and IR drop through the macros rest on their typical-only
   Liberty and the specification's power estimates; the macros' GDS cells are
   empty.
-- The design has about 100,000 placed cells against the 50,000-cell estimate
-  (see `runs/map_width.rst`).
+- The design has about 97,000 standard cells against the 50,000-cell
+  estimate (see `runs/map_width.rst`).
 - The clock gate copies still pay their clock pins at every edge (release
   1.1's record, [runs/backend_6.rst](runs/backend_6.rst)).
-- The DRC deck judged one draw of 98 of the 486 windows of route-12's GDS; the
-  19 rules that stock blocks break are not judged.
+- The DRC deck judged one draw of 94 of the 468 windows of route-21's GDS;
+  the 17 rules that stock blocks break are not judged.
 
 ## Using the repository
 
@@ -503,16 +573,19 @@ Other targets:
 | `make place` | placed database, `build/flow/5_2_place.odb` |
 | `make route` | clock trees, global and detailed routing, `build/flow/7_2_route.odb` |
 | `make` | everything to the hand-off views in `build/handoff/` |
-| `make signoff` | the release from the RTL to the hand-off views in `build/flow/` and `build/handoff/`, its sign-off, the sign-off ECO and sign-off again when a release margin is missed (`check-margins`), then the own checks and their bad inputs |
+| `make signoff` | the release from the RTL to the hand-off views in `build/flow/` and `build/handoff/`, its sign-off, the sign-off ECO and sign-off again when the first sign-off run fails or a release margin is missed (`check-margins`), then the own checks and their bad inputs |
 | `make signoff-change` | a metal-only change as release 1.2 was built: the base in `build/base/`, its sign-off and own checks, the change on the base's final database in `build/change/`, its sign-off and own checks ([doc/integration.rst](doc/integration.rst)) |
 | `make spare-picture` | the picture of the spare clusters, `doc/img/spares.png` |
 | `make congestion-map` | the routing congestion picture of the global-routed database, `doc/img/congestion.png` |
 | `make docs DOCS_RUN=... DOCS_BUILD=...` | the IR drop report, the integration figures and the timing model comparison, from a sign-off run and its build |
 | `make clock-power POWER_ODB=... POWER_SPEF=... POWER_REPORT=...` | power by group and the clock network by part and by clock gate, at TT with a sign-off run's activity (`scripts/clock_power.tcl`; an empty `POWER_SPEF` estimates from placement) |
 
-In run route-20 (release 2.0's first build) the stages to the hand-off views
-took 2 hours 7 minutes and sign-off 22 minutes. In run route-12, `make
-signoff` took 3 hours 40 minutes on this machine:
+In run route-21 (release 2.0) `make signoff` took 2 hours 12 minutes on this
+machine: the stages to the hand-off views 1 hour 42 minutes (global placement
+9 minutes, the clock trees 7, global routing 8, detailed routing 36 on 10
+threads, the two timing ECO rounds 30 with one DRT-1231 retry), sign-off 22
+minutes, and the own checks with their bad inputs 9. In run route-12
+(release 1.3), `make signoff` took 3 hours 40 minutes:
 the stages to the hand-off views 3 hours 6 minutes (global placement 20
 minutes, the clock trees 10, global routing 13, detailed routing 52 on 10
 threads, the two timing ECO rounds 73 with one DRT-1231 retry), sign-off 25
