@@ -379,6 +379,30 @@ Each unit's registers are clocked through a clock gate whose enable is ORed
 with the unit's reset, so every gated flop sees clock edges while it is in
 reset.
 
+Register groups that hold their value in most of their unit's cycles have a
+clock gate of their own, enabled by the group's load condition and, like the
+unit gates, by the unit's reset. Each such gate takes ``core_clk`` directly, so
+that it adds no level to the clock tree, and its load condition implies its
+unit's enable. None of these registers is used by the BIST engine or the macro
+wrappers, so no gate needs a term for ``mbist`` mode.
+
+=========================== ============================== =========================================
+unit                        registers                      load condition
+=========================== ============================== =========================================
+mapper                      record copy (palette, size)    ``start``
+mapper                      each of the 16 tile slots      a result arrives for the slot
+mapper                      line indices                   a result of a tile's bottom row arrives
+mapper                      horizontal and vertical writes a map word is written
+trellis lanes               CU constants                   ``start`` and the two cycles after it
+trellis lanes               map word                       a map read returns
+traceback                   each of the 32 escape flag rows the row is cleared or written
+traceback                   each of the 16 queue entries   a push writes the entry
+=========================== ============================== =========================================
+
+The record copies rely on the record being stable from ``start`` to ``done``.
+The simulation model stops with an error if a record input changes while its
+unit is active.
+
 =============== ========================================= ==================
 reset           clears                                    minimum length
 =============== ========================================= ==================

@@ -154,3 +154,21 @@ timing-groups: $(MACRO_LIBS)
 	    > $(TIMING_OUT).log
 	python3 scripts/timing_groups.py $(TIMING_OUT).txt > $(TIMING_OUT).rpt
 	@cat $(TIMING_OUT).rpt
+
+# The record-stability stops of the mapper and the lanes, each seen to fire on a copy of the RTL in which the unit's
+# record follows another stage's half and so changes while the unit is active
+RECORD_BAD_OUT ?= $(CHECKS_OUT)/record_bad
+.PHONY: record-stable-bad
+record-stable-bad:
+	@for unit in mapper lane; do \
+	    rm -rf $(RECORD_BAD_OUT)/$$unit && mkdir -p $(RECORD_BAD_OUT)/$$unit && cp -r rtl $(RECORD_BAD_OUT)/$$unit/ && \
+	    patch -s -d $(RECORD_BAD_OUT)/$$unit -p1 < tests/cases/record_change_$$unit.patch && \
+	    verilator --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-MODDUP \
+	        -Wno-TIMESCALEMOD -Wno-ZERODLY --Mdir $(RECORD_BAD_OUT)/$$unit/obj --cc --main --exe \
+	        --top-module plt_search_tb -o sim -Itb -I$(RECORD_BAD_OUT)/$$unit/rtl \
+	        $(patsubst rtl/%,$(RECORD_BAD_OUT)/$$unit/rtl/%,$(RTL_FILES)) sim/*.sv scripts/clock_gates.sv \
+	        tb/plt_search_tb.sv > $(RECORD_BAD_OUT)/$$unit/build.log && \
+	    $(MAKE) -s -C $(RECORD_BAD_OUT)/$$unit/obj -f Vplt_search_tb.mk -j 4 OPT_FAST=-O1 > $(RECORD_BAD_OUT)/$$unit/make.log && \
+	    python3 scripts/expect_failure.py "the record changed while the" -- \
+	        $(RECORD_BAD_OUT)/$$unit/obj/sim +test=workload +period_ns=1 || exit 1; \
+	done

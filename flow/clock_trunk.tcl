@@ -487,9 +487,18 @@ proc split_long_net {net master reach prefix} {
             $iterm disconnect
             $iterm connect $branch
         }
-        # Short of any macro on the way, since legalizing a repeater that lands on one takes it to the far side
+        # Short of any macro on the way, since legalizing a repeater that lands on one takes it to the far side.
+        # Where that leaves it within half a step of its driver, place it past the macro instead: stepping back at a
+        # macro's edge stacked a chain of repeaters there (run pwr-1: four within 5 um, 76 ps on the latest branch).
+        set wanted $fraction
         while {$fraction > 0.1 && [llength [on_macro [expr {round($x0 + $fraction * ($cx - $x0))}] [expr {round($y0 + $fraction * ($cy - $y0))}]]]} {
             set fraction [expr {$fraction - 0.05}]
+        }
+        if {$fraction < $wanted / 2} {
+            set fraction $wanted
+            while {$fraction < 1.0 && [llength [on_macro [expr {round($x0 + $fraction * ($cx - $x0))}] [expr {round($y0 + $fraction * ($cy - $y0))}]]]} {
+                set fraction [expr {min(1.0, $fraction + 0.05)}]
+            }
         }
         $repeater setLocation [expr {round($x0 + $fraction * ($cx - $x0))}] [expr {round($y0 + $fraction * ($cy - $y0))}]
         $repeater setPlacementStatus PLACED

@@ -40,6 +40,10 @@ module plt_mapper #(
   localparam int GROUPS = (COLUMNS + GROUP_SIZE - 1) / GROUP_SIZE;
 
   logic             gated_clk;
+  logic             record_clk;
+  logic             line_clk;
+  logic             write_h_clk;
+  logic             write_v_clk;
   logic             active;
   logic [1:0]       size_code;
   logic [31*30-1:0] palette;
@@ -124,12 +128,28 @@ module plt_mapper #(
   // Copy the record next to the columns
   // The top selects the record by half, and that selection is too far from
   // the columns to share their cycle. The record is stable from start to
-  // done, so the copy follows it every cycle without an enable.
-  always_ff @(posedge gated_clk) begin
+  // done, so the copy is clocked only at start and in reset.
+  plt_clock_gate u_record_gate (
+    .clk         (clk),
+    .enable      (start | rst),
+    .test_enable (scan_en),
+    .gated_clk   (record_clk)
+  );
+
+  always_ff @(posedge record_clk) begin
     size_code <= cu_size;
     palette <= cu_palette;
     palette_size <= cu_palette_size;
   end
+
+`ifndef SYNTHESIS
+  // Stop the simulation if the record changes under an active mapping
+  always_ff @(posedge gated_clk) begin
+    if (!rst && active && !start && {cu_size, cu_palette_size, cu_palette} != {size_code, palette_size, palette}) begin
+      $fatal(1, "plt_mapper: the record changed while the mapping was active");
+    end
+  end
+`endif
 
   // Decode the CU size and the number of passes
   // CUs up to 16x16 store their escape levels in the horizontal half, and
@@ -387,14 +407,47 @@ module plt_mapper #(
   // A row word is written when the row's last result arrives and a column
   // word when the tile's bottom row does, so one tile of results is enough
   // and the mapping never waits for a write.
-  always_ff @(posedge gated_clk) begin
-    if (arrival) begin
-      tile_index[position[3:0]] <= nearest_index;
-      tile_distance[position[3:0]] <= nearest_distance;
-      tile_cost[position[3:0]] <= escape_cost;
-      tile_flags_h[position[3:0]] <= flags_h;
-      tile_flags_v[position[3:0]] <= flags_v;
+  // Each tile slot is clocked only when its result arrives, and in reset.
+  for (genvar slot_number = 0; slot_number < 16; slot_number++) begin : g_tile_slot
+    logic        slot_clk;
+    logic [4:0]  slot_index;
+    logic [11:0] slot_distance;
+    logic [12:0] slot_cost;
+    logic [1:0]  slot_flags_h;
+    logic [1:0]  slot_flags_v;
+
+    plt_clock_gate u_slot_gate (
+      .clk         (clk),
+      .enable      ((arrival && position[3:0] == 4'(slot_number)) | rst),
+      .test_enable (scan_en),
+      .gated_clk   (slot_clk)
+    );
+
+    always_ff @(posedge slot_clk) begin
+      if (arrival && position[3:0] == 4'(slot_number)) begin
+        slot_index <= nearest_index;
+        slot_distance <= nearest_distance;
+        slot_cost <= escape_cost;
+        slot_flags_h <= flags_h;
+        slot_flags_v <= flags_v;
+      end
     end
+
+    assign tile_index[slot_number] = slot_index;
+    assign tile_distance[slot_number] = slot_distance;
+    assign tile_cost[slot_number] = slot_cost;
+    assign tile_flags_h[slot_number] = slot_flags_h;
+    assign tile_flags_v[slot_number] = slot_flags_v;
+  end
+
+  plt_clock_gate u_line_gate (
+    .clk         (clk),
+    .enable      ((arrival && row == 2'd3) | rst),
+    .test_enable (scan_en),
+    .gated_clk   (line_clk)
+  );
+
+  always_ff @(posedge line_clk) begin
     if (arrival && row == 2'd3) begin
       line_index[cu_column(size_code, tile, column)] <= nearest_index;
     end
@@ -426,7 +479,22 @@ module plt_mapper #(
     end
   end
 
-  always_ff @(posedge gated_clk) begin
+  // Clock the write registers of each half only when they take a word
+  plt_clock_gate u_write_h_gate (
+    .clk         (clk),
+    .enable      (level_write | row_write | rst),
+    .test_enable (scan_en),
+    .gated_clk   (write_h_clk)
+  );
+
+  plt_clock_gate u_write_v_gate (
+    .clk         (clk),
+    .enable      (column_write | rst),
+    .test_enable (scan_en),
+    .gated_clk   (write_v_clk)
+  );
+
+  always_ff @(posedge write_h_clk) begin
     if (level_write) begin
       map_h_addr <= 8'd128 | raster_word(size_code, level_row_number[7:2], level_row_number[1:0]);
       map_h_wdata <= {2'b00, level_row[3], 2'b00, level_row[2], 2'b00, level_row[1], 2'b00, level_row[0]};
@@ -451,7 +519,7 @@ module plt_mapper #(
     end
   end
 
-  always_ff @(posedge gated_clk) begin
+  always_ff @(posedge write_v_clk) begin
     if (column_write) begin
       map_v_addr <= column_word(size_code, tile, column);
       if (column[0]) begin

@@ -429,14 +429,27 @@ module plt_traceback (
   end
 
   // Set the escape flags in raster rows and columns
-  always_ff @(posedge gated_clk) begin
-    for (int row = 0; row < 32; row++) begin
+  // Each row is clocked only when it is cleared or written, and in reset.
+  for (genvar row = 0; row < 32; row++) begin : g_flag_row
+    logic        row_clk;
+    logic [31:0] flags;
+
+    plt_clock_gate u_row_gate (
+      .clk         (clk),
+      .enable      (start | rst | (flag_write & row_enable[row])),
+      .test_enable (scan_en),
+      .gated_clk   (row_clk)
+    );
+
+    always_ff @(posedge row_clk) begin
       if (start) begin
-        escape_flag[row] <= '0;
+        flags <= '0;
       end else if (flag_write & row_enable[row]) begin
-        escape_flag[row] <= escape_flag[row] | column_enable;
+        flags <= flags | column_enable;
       end
     end
+
+    assign escape_flag[row] = flags;
   end
 
   // Drive the map ports from the traced state writes and the emit reads
@@ -905,14 +918,32 @@ module plt_traceback (
   assign push_rank[3] = 3'(push_valid[0]) + 3'(push_valid[1]) + 3'(push_valid[2]);
   assign push_count = push_rank[3] + 3'(push_valid[3]);
 
-  always_ff @(posedge gated_clk) begin
-    for (int slot = 0; slot < ENTRY_DEPTH; slot++) begin
+  // Each entry is clocked only when a push writes it, and in reset.
+  for (genvar slot = 0; slot < ENTRY_DEPTH; slot++) begin : g_entry
+    logic [3:0]  writes;
+    logic        entry_clk;
+    logic [29:0] value;
+
+    for (genvar offset = 0; offset < 4; offset++) begin : g_offset
+      assign writes[offset] = push_valid[offset] & (4'(slot) == 4'(entry_head + 4'(entry_count) + 4'(push_rank[offset])));
+    end
+
+    plt_clock_gate u_entry_gate (
+      .clk         (clk),
+      .enable      ((|writes) | rst),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
       for (int offset = 0; offset < 4; offset++) begin
-        if (push_valid[offset] & (4'(slot) == 4'(entry_head + 4'(entry_count) + 4'(push_rank[offset])))) begin
-          entry[slot] <= push_value[offset];
+        if (writes[offset]) begin
+          value <= push_value[offset];
         end
       end
     end
+
+    assign entry[slot] = value;
   end
 
   always_ff @(posedge gated_clk) begin

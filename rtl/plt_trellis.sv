@@ -29,6 +29,9 @@ module plt_trellis (
 
   logic gated_clk;
   logic active;
+  logic constant_clk;
+  logic word_clk;
+  logic [1:0] settling;
 
   // Size
   logic [3:0] line_bits;
@@ -205,8 +208,26 @@ module plt_trellis (
     endcase
   end
 
-  // Register the context costs of the CU
+  // Clock the CU's constants only in the three cycles that form them
+  // The record is stable from start to done, and the constants pass through
+  // three register stages, so they settle by the third edge after start.
   always_ff @(posedge gated_clk) begin
+    if (rst) begin
+      settling <= '0;
+    end else begin
+      settling <= {settling[0], start};
+    end
+  end
+
+  plt_clock_gate u_constant_gate (
+    .clk         (clk),
+    .enable      (start | (|settling) | rst),
+    .test_enable (scan_en),
+    .gated_clk   (constant_clk)
+  );
+
+  // Register the context costs of the CU
+  always_ff @(posedge constant_clk) begin
     for (int context_index = 0; context_index < 3; context_index++) begin
       first_cost[context_index] <= cu_bin_cost[32*context_index +: 16];
       new_cost[context_index] <= {1'b0, cu_bin_cost[32*context_index +: 16]} + {1'b0, cu_bin_cost[128 +: 16]};
@@ -221,11 +242,31 @@ module plt_trellis (
   end
 
   // Form the bypass costs of 0 to 6 bits
-  always_ff @(posedge gated_clk) begin
+  always_ff @(posedge constant_clk) begin
     lambda <= cu_lambda[11:2];
     lambda3 <= 11'(({2'b0, cu_lambda} + {1'b0, cu_lambda, 1'b0}) >> 3);
     lambda5 <= 11'(({3'b0, cu_lambda} + {1'b0, cu_lambda, 2'b0}) >> 4);
   end
+
+`ifndef SYNTHESIS
+  // Stop the simulation if the record changes under an active scan
+  // The first stage of constants is taken at start, so each must still equal
+  // what the record gives.
+  always_ff @(posedge gated_clk) begin
+    if (!rst && active && !start && (
+        first_cost[0] != cu_bin_cost[0 +: 16] || first_cost[1] != cu_bin_cost[32 +: 16] ||
+        first_cost[2] != cu_bin_cost[64 +: 16] ||
+        continue_cost[0] != cu_bin_cost[16 +: 16] || continue_cost[1] != cu_bin_cost[48 +: 16] ||
+        continue_cost[2] != cu_bin_cost[80 +: 16] || continue_cost[3] != cu_bin_cost[112 +: 16] ||
+        new_cost[0] != {1'b0, cu_bin_cost[0 +: 16]} + {1'b0, cu_bin_cost[128 +: 16]} ||
+        copy_cost[0] != {1'b0, cu_bin_cost[0 +: 16]} + {1'b0, cu_bin_cost[144 +: 16]} ||
+        copy_run_cost != cu_bin_cost[96 +: 16] ||
+        end_cost != (vertical ? cu_bin_cost[176 +: 16] : cu_bin_cost[160 +: 16]) ||
+        palette_size != cu_palette_size || lambda != cu_lambda[11:2])) begin
+      $fatal(1, "plt_trellis: the record changed while the scan was active");
+    end
+  end
+`endif
 
   assign bypass[0] = 11'd0;
   assign bypass[1] = {3'b0, lambda[11:4]};
@@ -257,7 +298,7 @@ module plt_trellis (
   end
 
   // Select the bypass costs and the costs that follow from P
-  always_ff @(posedge gated_clk) begin
+  always_ff @(posedge constant_clk) begin
     index_short <= index_coded ? bypass[index_length] : 11'd0;
     index_long <= index_coded ? bypass[index_length + 3'd1] : 11'd0;
     short_limit <= index_limit;
@@ -270,7 +311,7 @@ module plt_trellis (
 
   assign palette_context = (palette_size > 6'd2) ? 2'd2 : 2'd1;
 
-  always_ff @(posedge gated_clk) begin
+  always_ff @(posedge constant_clk) begin
     palette_continue <= continue_cost[palette_context];
     palette_copy <= copy_cost[palette_context];
     palette_first <= first_cost[palette_context];
@@ -302,6 +343,17 @@ module plt_trellis (
 
   always_ff @(posedge gated_clk) begin
     map_addr <= start ? 8'd0 : position[9:2] + 8'd1;
+  end
+
+  // Clock the map word only when a read returns
+  plt_clock_gate u_word_gate (
+    .clk         (clk),
+    .enable      (read_valid | rst),
+    .test_enable (scan_en),
+    .gated_clk   (word_clk)
+  );
+
+  always_ff @(posedge word_clk) begin
     if (read_valid) begin
       word <= map_rdata;
     end

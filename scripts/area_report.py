@@ -99,6 +99,58 @@ def unit_of_register(name, top_driver):
     return None
 
 
+def attribute(insts, nets, top_driver, register_key=None):
+    """Each instance's units: its own for registers, macros and spares, else those of what it reaches first"""
+    fanout = collections.defaultdict(set)
+    for net, driver, loads in nets:
+        if driver != "-" and not driver.startswith("@"):
+            fanout[driver].update(loads)
+    unit = {}
+    for name, (master, _, _, _) in insts.items():
+        k = kind_of(master)
+        if k == "macro":
+            u = name.split(".")[0].split("/")[0]
+            unit[name] = {u: 1.0}
+        elif name.replace("\\", "").startswith("spare"):
+            unit[name] = {"spares": 1.0}
+        elif k in ("flop", "clock gate"):
+            if register_key:
+                unit[name] = {register_key(name): 1.0}
+            else:
+                unit[name] = {unit_of_register(name, top_driver) or "top": 1.0}
+    # Output ports count as the unit that drives them in the RTL
+    port_unit = {}
+    for port, u in top_driver.items():
+        port_unit["@" + port] = u
+    memo = {}
+
+    def reach(name, depth=0):
+        if name in unit:
+            return unit[name]
+        if name in memo:
+            return memo[name]
+        memo[name] = {}
+        shares = collections.Counter()
+        for load_name in fanout.get(name, ()):
+            if load_name.startswith("@"):
+                base = re.split(r"[\[]", load_name)[0]
+                got = {port_unit.get(base, "top"): 1.0}
+            else:
+                got = reach(load_name, depth + 1)
+            for u, s in got.items():
+                shares[u] += s
+        total = sum(shares.values())
+        result = {u: s / total for u, s in shares.items()} if total else {"unconnected": 1.0}
+        memo[name] = result
+        return result
+
+    sys.setrecursionlimit(100000)
+    out = {}
+    for name in insts:
+        out[name] = reach(name)
+    return out
+
+
 ORIGINS = ["synthesis", "scan", "global placement repair", "placement repair", "spares", "clock trees",
            "global route repair", "detailed route", "ECO"]
 
@@ -155,58 +207,8 @@ def main():
         group = re.sub(r"\[\d+\]", "[*]", base)
         return re.sub(r"(\[\*\])+$", "", group)
 
-    def attribute(insts, nets, register_key=None):
-        fanout = collections.defaultdict(set)
-        for net, driver, loads in nets:
-            if driver != "-" and not driver.startswith("@"):
-                fanout[driver].update(loads)
-        unit = {}
-        for name, (master, _, _, _) in insts.items():
-            k = kind_of(master)
-            if k == "macro":
-                u = name.split(".")[0].split("/")[0]
-                unit[name] = {u: 1.0}
-            elif name.replace("\\", "").startswith("spare"):
-                unit[name] = {"spares": 1.0}
-            elif k in ("flop", "clock gate"):
-                if register_key:
-                    unit[name] = {register_key(name): 1.0}
-                else:
-                    unit[name] = {unit_of_register(name, top_driver) or "top": 1.0}
-        # Output ports count as the unit that drives them in the RTL
-        port_unit = {}
-        for port, u in top_driver.items():
-            port_unit["@" + port] = u
-        memo = {}
-
-        def reach(name, depth=0):
-            if name in unit:
-                return unit[name]
-            if name in memo:
-                return memo[name]
-            memo[name] = {}
-            shares = collections.Counter()
-            for load_name in fanout.get(name, ()):
-                if load_name.startswith("@"):
-                    base = re.split(r"[\[]", load_name)[0]
-                    got = {port_unit.get(base, "top"): 1.0}
-                else:
-                    got = reach(load_name, depth + 1)
-                for u, s in got.items():
-                    shares[u] += s
-            total = sum(shares.values())
-            result = {u: s / total for u, s in shares.items()} if total else {"unconnected": 1.0}
-            memo[name] = result
-            return result
-
-        sys.setrecursionlimit(100000)
-        out = {}
-        for name in insts:
-            out[name] = reach(name)
-        return out
-
-    final_units = attribute(final_insts, final_nets)
-    synth_units = attribute(synth_insts, synth_nets)
+    final_units = attribute(final_insts, final_nets, top_driver)
+    synth_units = attribute(synth_insts, synth_nets, top_driver)
 
     def table(rows, header):
         widths = [max(len(str(r[i])) for r in rows + [header]) for i in range(len(header))]
@@ -317,7 +319,7 @@ def main():
               f"hold {rest:,.1f} um2.", "", table(rows, ["register group", "flops", "um2"]), ""]
 
     # Register groups with their input logic
-    group_units = attribute(final_insts, final_nets, register_key=group_of)
+    group_units = attribute(final_insts, final_nets, top_driver, register_key=group_of)
     ga, gc = sums(final_insts, group_units, lambda n, m, u: u)
     ff_a, ff_c = sums(final_insts, group_units, lambda n, m, u: u if kind_of(m) == "flop" else None)
     rows = [[g, f"{ff_c.get(g, 0):,.0f}", f"{ff_a.get(g, 0):,.1f}", f"{gc[g]:,.0f}", f"{a:,.1f}"]

@@ -83,14 +83,17 @@ proc part_of {name master} {
 }
 set network [dict create]
 set gate_port [dict create]
+set register_gate [dict create]
+set net_driver [dict create]
 set missing {}
 foreach port {core_clk ring_clk} {
-    set pending [list [list [get_nets [[[$block findBTerm $port] getNet] getName]] $::so::activity($port)]]
+    set pending [list [list [get_nets [[[$block findBTerm $port] getNet] getName]] $::so::activity($port) -]]
     while {[llength $pending]} {
-        lassign [lindex $pending 0] net activity
+        lassign [lindex $pending 0] net activity gate
         set pending [lrange $pending 1 end]
         foreach pin [get_pins -quiet -of_objects $net -filter {direction == input}] {
             set inst [$pin instance]
+            if {$inst eq "NULL" || $inst eq ""} continue
             set master [get_property $inst ref_name]
             set name [[sta::sta_to_db_inst $inst] getName]
             sta::set_power_pin_activity $pin {*}$activity
@@ -102,18 +105,24 @@ foreach port {core_clk ring_clk} {
                     continue
                 }
                 set out_activity [dict get $gate_activity $base]
+                set out_gate $base
                 dict set gate_port $base $port
             } elseif {[regexp {^(BUF|HB|INV|CKINV)} $master]} {
                 set out_activity $activity
+                set out_gate $gate
             } else {
+                if {![catch {get_property $pin lib_pin_name} pin_name] && $pin_name eq "CLK"} {
+                    dict set register_gate [get_full_name $inst] [list $gate $port [get_full_name $net]]
+                }
                 continue
             }
             dict set network $name [list [part_of $name $master] $port $activity [get_full_name $inst]]
             foreach out [get_pins -quiet -of_objects $inst -filter {direction == output}] {
                 sta::set_power_pin_activity $out {*}$out_activity
                 set out_net [get_nets -quiet -of_objects $out]
-                if {$out_net ne ""} {
-                    lappend pending [list $out_net $out_activity]
+                if {$out_net ne "" && $out_net ne "NULL"} {
+                    dict set net_driver [get_full_name $out_net] $name
+                    lappend pending [list $out_net $out_activity $out_gate]
                 }
             }
         }
@@ -182,8 +191,11 @@ puts "clock_power: [clock format [clock seconds] -format %T] groups summed"
 # Register clock pins' internal power: the registers' internal power less their internal power with every register
 # clock pin still (all at once: a change of activity makes the timer propagate all activities again)
 set register_internal 0
+set register_rows [dict create]
 foreach cell [all_registers -cells] {
-    set register_internal [expr {$register_internal + [lindex [sta::instance_power $cell [sta::cmd_scene]] 0]}]
+    set power [sta::instance_power $cell [sta::cmd_scene]]
+    set register_internal [expr {$register_internal + [lindex $power 0]}]
+    dict set register_rows [get_full_name $cell] $power
 }
 set clock_pins [all_registers -clock_pins]
 set saved [lmap pin $clock_pins {get_property $pin activity}]
@@ -191,8 +203,11 @@ foreach pin $clock_pins activity $saved {
     sta::set_power_pin_activity $pin 0 [lindex $activity 1]
 }
 set register_internal_still 0
+set register_still [dict create]
 foreach cell [all_registers -cells] {
-    set register_internal_still [expr {$register_internal_still + [lindex [sta::instance_power $cell [sta::cmd_scene]] 0]}]
+    set still [lindex [sta::instance_power $cell [sta::cmd_scene]] 0]
+    set register_internal_still [expr {$register_internal_still + $still}]
+    dict set register_still [get_full_name $cell] $still
 }
 set clock_pin_internal [expr {$register_internal - $register_internal_still}]
 foreach pin $clock_pins activity $saved {
@@ -314,4 +329,35 @@ dict for {base row} $gate_rows {
 }
 close $report
 close $tsv
+
+# Each register: its gate, its clock pin's activity and internal power, and its share of its leaf net's switching
+set leaf_sinks [dict create]
+dict for {cell row} $register_gate {
+    dict incr leaf_sinks [lindex $row 2]
+}
+set registers_tsv [open $::env(POWER_REPORT).registers.tsv w]
+puts $registers_tsv "register\tmaster\tgate\tclock\tclock_density\tclock_pin_internal_mw\tleaf_switching_mw\tinternal_mw\tswitching_mw\tleakage_mw\td_density\tq_density"
+dict for {cell power} $register_rows {
+    set inst [get_cells $cell]
+    set master [get_property $inst ref_name]
+    lassign {- - {} 0 0} gate port net clock_density leaf_share
+    if {[dict exists $register_gate $cell]} {
+        lassign [dict get $register_gate $cell] gate port net
+        set driver [dict get $net_driver $net]
+        set leaf_share [expr {[lindex [dict get $rows $driver] 2] / [dict get $leaf_sinks $net]}]
+    }
+    set clock_pin [get_pins -quiet $cell/CLK]
+    if {$clock_pin ne ""} {
+        set clock_density [lindex [get_property $clock_pin activity] 0]
+    }
+    set densities {}
+    foreach pin_name {D QN} {
+        set pin [get_pins -quiet $cell/$pin_name]
+        lappend densities [expr {$pin eq "" ? 0 : [lindex [get_property $pin activity] 0]}]
+    }
+    puts $registers_tsv [join [list [string map {\\ {}} $cell] $master $gate $port $clock_density \
+        [expr {([lindex $power 0] - [dict get $register_still $cell]) * 1e3}] [expr {$leaf_share * 1e3}] \
+        [expr {[lindex $power 0] * 1e3}] [expr {[lindex $power 1] * 1e3}] [expr {[lindex $power 2] * 1e3}] {*}$densities] \t]
+}
+close $registers_tsv
 puts "clock_power: wrote $::env(POWER_REPORT)"

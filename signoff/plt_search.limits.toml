@@ -110,3 +110,9 @@ max = 45250
 [[goal]]
 figure = "cell_area_um2"
 max = 13187
+
+# power recovery: at least 10% less standard-cell power at the peak workload than release 2.0 (34.86 mW, of which
+# 17.36 mW are the macros' stated estimates, so about 17.5 mW of standard cells): 34.86 - 1.75 mW
+[[goal]]
+figure = "power_mw"
+max = 33.1
