@@ -40,16 +40,28 @@ if {[file exists $slow_spef] && [file mtime $slow_spef] > [file mtime [file join
 }
 report_slack eco_before
 
-# Nets that the router left with violations
+# Nets that the router left with violations, and the M1 spacing markers among them
 set violating [dict create]
+set spacing_markers {}
 set handle [open [file join $reports ${routed}_drc.rpt]]
+set marker_nets {}
+set marker_type ""
 foreach line [split [read $handle] "\n"] {
+    if {[regexp {violation type: (.*)$} $line match type]} {
+        set marker_type [string trim $type]
+        set marker_nets {}
+    }
     foreach {match name} [regexp -all -inline {net:(\S+)} $line] {
         set net [$block findNet $name]
         if {$net eq "NULL"} {
             error "eco: the router's report names net $name, which the database lacks"
         }
         dict set violating $net 1
+        lappend marker_nets $net
+    }
+    if {[regexp {bbox = \(([\d.]+), ([\d.]+)\) - \(([\d.]+), ([\d.]+)\) on Layer M1} $line match x0 y0 x1 y1] &&
+        $marker_type eq "Metal Spacing" && [llength $marker_nets] == 2} {
+        lappend spacing_markers [list [dbu [expr {($x0 + $x1) / 2}]] [dbu [expr {($y0 + $y1) / 2}]] $marker_nets]
     }
 }
 close $handle
@@ -113,10 +125,57 @@ global_route -start_incremental
 repair_design -slew_margin $::env(SLEW_MARGIN_PCT)
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN_PS) -repair_tns 100
 repair_timing -hold -hold_margin $::env(BACKEND_HOLD_MARGIN_PS)
+
+# Move a cell away from an M1 spacing marker at the boundary of two abutting cells. Rerouting the two nets left
+# such a marker between the outputs of a MAJIxp5 and a NAND5xp2 in all 64 passes of both rounds (run route-22),
+# since the router cannot move pin shapes. One of the two cells moves two sites away from the marker, where they are free.
+set site [[lindex [$block getRows] 0] getSite]
+set step [expr {2 * [$site getWidth]}]
+set shifted {}
+foreach marker $spacing_markers {
+    lassign $marker mx my nets
+    set moved 0
+    foreach net $nets {
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            set box [$inst getBBox]
+            if {$moved || [$inst getPlacementStatus] ne "PLACED" || $my < [$box yMin] || $my > [$box yMax]} continue
+            if {abs($mx - [$box xMax]) <= $step} {
+                set offset [expr {-$step}]
+            } elseif {abs($mx - [$box xMin]) <= $step} {
+                set offset $step
+            } else {
+                continue
+            }
+            set from [expr {[$box xMin] + $offset}]
+            set to [expr {[$box xMax] + $offset}]
+            set free 1
+            foreach other [$block getInsts] {
+                if {$other eq $inst} continue
+                set other_box [$other getBBox]
+                if {[$other_box yMin] < [$box yMax] && [$other_box yMax] > [$box yMin] &&
+                    [$other_box xMin] < $to && [$other_box xMax] > $from} {
+                    set free 0
+                    break
+                }
+            }
+            if {!$free} continue
+            lassign [$inst getLocation] x y
+            $inst setLocation [expr {$x + $offset}] $y
+            lappend shifted $inst
+            set moved 1
+            puts "eco: [$inst getName] moved [microns $offset] um from the M1 spacing marker at [microns $mx] [microns $my] um"
+        }
+    }
+    if {!$moved} {
+        puts "eco: no cell at the M1 spacing marker at [microns $mx] [microns $my] um has free sites beside it"
+    }
+}
+
 set locked {}
 foreach inst [$block getInsts] {
     if {[dict exists $before [$inst getName]] && [lindex [dict get $before [$inst getName]] 0] eq [[$inst getMaster] getName] &&
-        [$inst getPlacementStatus] eq "PLACED"} {
+        [$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $shifted $inst] < 0} {
         $inst setPlacementStatus LOCKED
         lappend locked $inst
     }
