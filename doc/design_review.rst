@@ -319,3 +319,82 @@ The last column names the run that covers each finding.
      - ``scripts/power_sources.py`` on the 255.6 x 170.4 um die: 24 bumps at
        release 1.3's positions (145 VDD and 168 VSS feed points); the
        integration notes, section Outline and pins
+
+Power recovery findings (release 2.1)
+-------------------------------------
+
+The plan for release 2.1 (at least 10% less standard-cell power at the peak
+workload, a drop-in for release 2.0) was reviewed against the requirements,
+the locked limits and the records of releases 2.0 and 1.1 for budget, limit
+and mode-change faults. The last column names the run that covers each
+finding.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 10 34 30 20
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - PR-1
+     - serious
+     - If three attempts miss 33.1 mW and the goal is listed as pending,
+       sign-off ends ``SIGNOFF OPEN``, ``--release`` fails because nothing may
+       be open, and a done-when of ``SIGNOFF PASS`` with ``--release``
+       passing can never be met.
+     - The fallback has its own done-when: ``SIGNOFF OPEN`` with the one row
+       ``plt_search:goals:power_mw``, every own check and ``lock`` passing, no
+       ``--release`` claim, and the README saying that release 2.1 is not
+       signed off while release 2.0 stays the signed-off part.
+     - the first attempt met the goal at the clock tree stage (run pwr-3) and
+       at sign-off (signoff-22), so the fallback was not used and
+       ``signoff/pending`` stays empty
+   * - PR-2
+     - serious
+     - A new gate's enable that shows +10 ps at placement with ideal clocks
+       misses by some 80 ps once the gate's copies, their enable tree and the
+       gate's earlier clock exist, against +26.9 ps of slack in release 2.0.
+     - New enables are timed at placement with the measured cost taken off,
+       and the chosen set is accepted at the clock tree stage with
+       propagated clocks, gating checks included, at +10 ps or more.
+     - ``make gate-enables`` on pwr-3: the new enables' worst slack with
+       ideal clocks at placement and with propagated clocks after the clock
+       tree stage, and the stage's setup of +25.1 ps with no failing
+       endpoint; sign-off ``slack`` in signoff-22
+   * - PR-3
+     - serious
+     - Sign-off's power check needs routed nets, and the clock power script
+       needs an activity that names every gate copy, so a change's power
+       cannot be measured at placement, and a placed figure overstates each
+       gate's saving.
+     - Changes are judged at the clock tree stage with a gate-level run of
+       the workload's peak window on the trial's own netlist
+       (``scripts/gate_activity.py``), read by the clock power script with the
+       stage's parasitic estimates.
+     - runs pwr-1 to pwr-3 in ``runs/backend_10.rst``, section 2, against
+       release 2.0's own clock tree database judged the same way
+   * - PR-4
+     - serious
+     - A functional bench cannot see a clock gate enable stuck at one, and an
+       extra bench does not count in sign-off's ``mutants`` at a release.
+     - Sign-off's ``mutants`` replaces such a mutant as proved when nothing
+       uses the extra loads, the in-block load conditions stay so that none
+       does, and the record gives each new gate's enable share on the
+       release's activity. Mutants ran with the locked bench alone before the
+       freeze. The design is not changed to remove a survivor.
+     - sign-off ``mutants`` on the frozen RTL (the four survivors of release
+       2.0, none in the new lines) and in signoff-22; the enable shares in
+       ``runs/backend_10.rst``, section 5
+   * - PR-5
+     - serious
+     - Pricing a gate copy at its clock pin's internal power alone (about
+       1.0 uW) leaves out the switching of the pin's load on the tree, about
+       as much again, and moves the break-even hold share from about 10% to
+       about 4%, so gates that lose power would pass.
+     - Both parts are taken on route-21's tree at 1.0 GHz and the break-even
+       derived from them before any gate is added.
+     - ``runs/power_route21.rst``, section Cost of a clock gate copy: 3.02 uW
+       a copy against 1.62 uW a register, break-even above 0.117 of all
+       cycles for 16 registers; ``runs/backend_10.rst``, section 1

@@ -20,19 +20,34 @@ naming the sign-off run or build that made it:
 Releases
 --------
 
-Release 2.0 is the 1.0 GHz block in a smaller outline. It keeps release 1.3's
-ports, protocols, register map, port budgets, clocks and modes, and its pins
-stay on the same edges, on the same layers and in the same order along each
-edge. What the chip sees change is the outline, the pin positions, the grid
-inside the outline, the abstract (LEF) and the timing model. Release 2.0 is
-not a drop-in for release 1.3, so the chip's floorplan must give it its new
-outline. Release 2.0 is commit 8e40965, signed off on build route-21, and
-the generated figures named above are release 2.0's (sign-off run release-21
-and build route-21). It is rebuilt by ``git checkout 8e40965 && make
-signoff`` beside its lock folder.
+Release 2.1 is release 2.0's block with less power: register groups that
+hold their value in most cycles have clock gates of their own, and the clock
+tree places its repeaters past the macros. It is a drop-in for release 2.0.
+What the chip sees change is the block's power, and with it the IR drop
+report and the power that the chip's grid must carry, and the timing model,
+whose clock insertion delays and port timing come from the new layout inside
+the outline. What does not change is the outline, the pins and their
+positions, layers and order, the bumps, the abstract (LEF), the ports, the
+protocols, the register map, the port budgets, the clocks and the modes.
+Release 2.1 is commit 56dc82d, and is not yet signed off: its first build met
+the power goal and failed routing on one marker, which the commit's ECO step
+answers. Until its clean build passes sign-off, the generated figures named
+above stay release 2.0's (sign-off run release-21, build route-21), and
+release 2.0 is the part to integrate. Release 2.1 is rebuilt by ``git
+checkout 56dc82d && make signoff`` beside its lock folder.
+
+Release 2.0 is the 1.0 GHz block in a smaller outline than release 1.3, with
+release 1.3's ports, protocols, register map, port budgets, clocks and modes,
+and its pins on the same edges, on the same layers and in the same order along
+each edge. Its outline, pin positions, grid inside the outline, abstract (LEF)
+and timing model differ from release 1.3's, so it is not a drop-in for release
+1.3, which stays the drop-in 1.0 GHz part in the larger outline. Release 2.0
+is commit 8e40965, signed off on build route-21.
 
 The older releases stay available and are rebuilt from their commits:
 
+- Release 2.0, the 1.0 GHz grade in the 255.6 x 170.4 um outline:
+  ``git checkout 8e40965 && make signoff`` (build route-21).
 - Release 1.3, the 1.0 GHz grade in the 267 x 178 um outline: ``git checkout
   d906cf3 && make signoff`` (build route-12).
 - Release 1.2, the 900 MHz grade in the same outline: ``git checkout 3cabae5
@@ -41,9 +56,9 @@ The older releases stay available and are rebuilt from their commits:
 Rebuild an older release in a checkout that has no lock folder beside it, so
 that its own committed limits stand. ``signoff lock`` then reports that
 nothing was compared, and sign-off's ``lock`` check has nothing to judge.
-Beside the lock folder of release 2.0 its limits differ from the locked ones
-(release 1.3's 47,526 um2 die against a ceiling of 45,250 um2), so ``lock``
-fails there.
+Beside the lock folder of release 2.1 their limits differ from the locked ones
+(release 2.0's limits lack the power goal of 33.1 mW, release 1.3's die of
+47,526 um2 is over the ceiling of 45,250 um2), so ``lock`` fails there.
 
 Release 1.3 and release 1.2 share one outline, one pin placement and order,
 one grid and one bump pattern, so either fits the same place in the chip's
@@ -52,8 +67,8 @@ delays, the layout inside the outline and the power change. The port budgets
 are the same in absolute time in every release (500 ps on samples, 555 ps on
 side information and ``res_ready``, 445 ps on outputs), so at 1.0 GHz the chip
 has 111 ps less of each cycle outside them than at 900 MHz. Sign-off's
-``frozen`` check compares release 2.0's final layout with release 1.3's ports
-and their order along each edge (``signoff/release_1_3_outline.def``).
+``frozen`` check compares release 2.1's final layout with release 2.0's die,
+core, pins, pin order and macro places (``signoff/release_2_0_outline.def``).
 
 Outline and pins
 ----------------

@@ -386,18 +386,18 @@ that it adds no level to the clock tree, and its load condition implies its
 unit's enable. None of these registers is used by the BIST engine or the macro
 wrappers, so no gate needs a term for ``mbist`` mode.
 
-=========================== ============================== =========================================
-unit                        registers                      load condition
-=========================== ============================== =========================================
-mapper                      record copy (palette, size)    ``start``
-mapper                      each of the 16 tile slots      a result arrives for the slot
-mapper                      line indices                   a result of a tile's bottom row arrives
-mapper                      horizontal and vertical writes a map word is written
-trellis lanes               CU constants                   ``start`` and the two cycles after it
-trellis lanes               map word                       a map read returns
-traceback                   each of the 32 escape flag rows the row is cleared or written
-traceback                   each of the 16 queue entries   a push writes the entry
-=========================== ============================== =========================================
+============= =============================== =======================================
+unit          registers                       load condition
+============= =============================== =======================================
+mapper        record copy (palette, size)     ``start``
+mapper        each of the 16 tile slots       a result arrives for the slot
+mapper        line indices                    a result of a tile's bottom row arrives
+mapper        horizontal and vertical writes  a map word is written
+trellis lanes CU constants                    ``start`` and the two cycles after it
+trellis lanes map word                        a map read returns
+traceback     each of the 32 escape flag rows the row is cleared or written
+traceback     each of the 16 queue entries    a push writes the entry
+============= =============================== =======================================
 
 The record copies rely on the record being stable from ``start`` to ``done``.
 The simulation model stops with an error if a record input changes while its

@@ -867,3 +867,69 @@ taps and fill. A record of each run is in the file named in the last column.
      - the same violations in every pass; ``7_2_route.def`` byte-identical to route-21's, database 4,074 bytes apart
      - 255.6 x 170.4
      - ``backend_9.rst``
+   * - pwr-1
+     - 1697057 with twelve register-group clock gates (not committed)
+     - clock tree
+     - +8.1
+     - 0
+     - -24.7
+     -
+     -
+     - 95,855; 15.445 mW of standard cells at TT with its own gate-level activity (release 2.0: 17.654)
+     - 255.6 x 170.4
+     - ``backend_10.rst``
+   * - pwr-2
+     - pwr-1's placement, repeaters placed past macros (``flow/clock_trunk.tcl`` of fca04ba)
+     - clock tree
+     - +8.1
+     - 0
+     - -24.9
+     -
+     -
+     - 95,682; 15.187 mW; core_clk 260.2 to 300.9 ps at SS (pwr-1: 297.8 to 346.0)
+     - 255.6 x 170.4
+     - ``backend_10.rst``
+   * - pwr-3
+     - fca04ba (release 2.1's RTL freeze)
+     - clock tree
+     - +25.1
+     - 0
+     - -21.8
+     -
+     -
+     - 94,951; 14.676 mW, 2.98 mW below release 2.0's clock tree stage
+     - 255.6 x 170.4
+     - ``backend_10.rst``
+   * - route-22
+     - fca04ba, ``make signoff`` from a clean checkout
+     - final, sign-off ECO stopped
+     - +26.8
+     - 0
+     - +10.0
+     - 0
+     - 1 router marker (M1 spacing)
+     - 96,686; 31.92 mW at the peak workload (goal at most 33.1)
+     - 255.6 x 170.4
+     - ``backend_10.rst``
+   * - signoff-22
+     - sign-off of route-22
+     - ``SIGNOFF FAIL`` on ``routing`` alone; 29 checks passed, the six goals among them
+     - +26.8
+     - 0
+     - +10.0
+     -
+     - 0 DRC markers; 1 router marker
+     - 12,375.0 um2 of standard cells
+     - 255.6 x 170.4
+     - ``backend_10.rst``
+   * - route-23
+     - 56dc82d, ``make signoff`` from a clean checkout
+     - running when the record was written
+     -
+     -
+     -
+     -
+     -
+     -
+     - 255.6 x 170.4
+     - ``backend_10.rst``

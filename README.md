@@ -7,13 +7,137 @@ every sample to its nearest entry or to escape, searches both traverse scans
 with a four-state trellis priced by CABAC bin costs, and returns the cheaper
 scan's palette, runs, indices, escape levels, updated predictor and cost. The
 block is built flat in ASAP7 with twelve SRAM macros and its own power grid up
-to M9. Release 2.0 (commit 8e40965) is the 1.0 GHz block in a 255.6 x 170.4
-um outline with 15.6% less standard-cell area than release 1.3, signed off on
-build route-21. Release 1.3 (commit d906cf3) stays the drop-in 1.0 GHz part
-and release 1.2 (commit 3cabae5) the 900 MHz part, both signed off in a 267 x
-178 um outline.
+to M9. Release 2.0 (commit 8e40965) is the signed-off part: the 1.0 GHz block
+in a 255.6 x 170.4 um outline with 15.6% less standard-cell area than release
+1.3, signed off on build route-21. Release 2.1 (commit 56dc82d) is release
+2.0's block with 16.8% less standard-cell power at the peak workload, a
+drop-in for release 2.0; its first build met every figure but failed sign-off
+on one M1 spacing marker, and its clean build with the fix is not yet signed
+off. Release 1.3 (commit d906cf3) stays the 1.0 GHz
+part and release 1.2 (commit 3cabae5) the 900 MHz part in a 267 x 178 um
+outline.
 
 ![Routed layout](doc/img/routed.png)
+
+## Release 2.1: power recovery
+
+Release 2.1 takes 2.94 mW (16.8%) off the standard cells' power at the peak
+workload at TT: the block draws 31.92 mW against release 2.0's 34.86 mW (goal
+at most 33.1 mW), in sign-off run signoff-22 on build route-22. Function, interfaces, the
+register map, the twelve macros, `MAP_WIDTH` 32, the 1.000 ns period, the
+throughput and every other target stay, and so do the outline, the pins, the
+grid and the bumps: release 2.1 is a drop-in for release 2.0. The record is
+[runs/backend_10.rst](runs/backend_10.rst), and the power analysis of release
+2.0 by group, clock gate, register group and unit is
+[runs/power_route21.rst](runs/power_route21.rst), with release 2.1's in
+[runs/power_route22.rst](runs/power_route22.rst).
+
+The analysis found 5.29 mW of register clocking on edges at which the
+register group changes nothing: 7.65 mW of the standard cells' 17.50 mW is
+register clocking (clock pins, leaf nets), and the combinational logic (3.31
+mW) toggles almost only when its registers load. What changed, each against
+the analysis's row that it answers, with its saving at the clock tree stage
+(run pwr-3, against release 2.0's own clock tree database with each one's own
+gate-level activity):
+
+- The mapper's copy of the CU record (938 flops, clocked in 43.9% of the
+  cycles, changed in 0.04%) takes its clock only at start: 0.589 mW.
+- The lanes' CU constants (890 flops in 40 register groups, clocked in 51.7%,
+  changed once per CU) take theirs in the three cycles that form them: 0.682
+  mW.
+- The traceback's 32 escape flag rows (1,024 flops) and 16 queue entries
+  (480) each take theirs when cleared or written: 0.512 and 0.220 mW.
+- The mapper's 16 tile slots, its line indices and its map write registers,
+  and the lanes' map words, each take theirs when they load: 0.274, 0.065,
+  0.100 and 0.131 mW.
+- Repeaters of the clock tree are placed past a macro that lies on their
+  way instead of stopping at its edge: in the first trial (pwr-1) four of them
+  stacked at one macro's edge and made the latest branch 76 ps longer, and
+  balancing delayed every other branch to it.
+
+Each new gate follows the unit gates: its enable is ORed with its unit's
+reset, its test enable is `scan_en`, it takes `core_clk` directly and so adds
+no level to the tree, and the registers keep their load conditions, so none
+loads other data than before. The core clock's gate cells number 1,280, as in release
+2.0, since the unit gates' copies fall by as many as the new gates take. Two
+more gates of the first trial (the mapper's broadcast samples and distance
+columns) saved nothing, because the mapper takes a sample in nearly every
+cycle of a mapping, and were taken out.
+
+**RTL freeze.** The RTL of release 2.1 was frozen at commit fca04ba, for the
+power recovery: ten clock gates of register groups and the simulation stops
+that check the record's stability are its only changes over release 2.0's
+RTL. The testbench is locked as release 1.2's, its eleven runs pass with the
+intervals unchanged (1,883, 1,883 and 518 cycles), and `coverage` and
+`mutants` pass on the locked bench alone (28 of 30 and 18 of 20, the four
+survivors of release 2.0).
+
+The RTL and the flow up to the routed database of release 2.1 are commit
+fca04ba; commit 56dc82d adds the ECO move of a cell away from an M1 spacing
+marker (below). Release 2.1 is commit 56dc82d. It is rebuilt, beside its lock
+folder, by
+
+    git checkout 56dc82d && make signoff
+
+**Release 2.1 is not yet signed off as the requirements define it, and
+release 2.0 stays the signed-off part.** Run route-22 is `make signoff
+SIGNOFF_ARGS=--record SIGNOFF_JOBS=10` from a clean checkout of fca04ba with
+an empty build folder (2026-12-28, from 02:54). Its detailed route left one M1
+spacing marker of 0.017 um between the outputs of two abutting cells
+(`_090975_`, MAJIxp5, and `_156168_`, NAND5xp2, at 58.74, 138.30 um), and
+both ECO rounds, which route the violating nets again, kept it through all 64
+passes. Sign-off run signoff-22 ended `SIGNOFF FAIL` on that marker alone
+(`routing`); its 29 other checks passed, `lock`, `frozen` against release
+2.0's outline and the six goals among them (power 31.92 mW against at most
+33.1). The sign-off ECO that the target then started was stopped, since its
+script was the one that had kept the marker, and the own checks passed on the
+final database (run by hand; each failed on its bad input). Commit 56dc82d
+lets the timing ECO move one of two cells that meet at such a marker two sites
+away from it before the nets are routed again; on route-22's database it
+moves `_156168_` 0.108 um into free sites. Run route-23, the same command from
+a clean checkout of 56dc82d, started at 05:09 and had not finished when this
+was written; its sign-off and the `--release` run on it are what release 2.1
+still needs. `signoff lock` passes, and `signoff/pending` stays empty, since
+the power goal is met.
+
+Figures of route-22 (signoff-22 and the own checks on it) against release
+2.0 (route-21, signoff-21):
+
+| figure | route-22 (release 2.1, fca04ba) | release 2.0, route-21 |
+| --- | --- | --- |
+| power at the peak workload, TT | 31.92 mW (clock 7.06, sequential 4.17, combinational 3.34, macros 17.36, leakage 0.21) | 34.86 mW (7.82, 6.37, 3.31, 17.36, 0.22) |
+| standard cells' power | 14.56 mW (-16.8%) | 17.50 mW |
+| setup at SS, func / mbist / scan_shift | +26.8 / +26.8 / +643.4 ps | +26.9 / +26.9 / +785.1 |
+| setup at TT, func / mbist / scan_shift | +140.7 / +207.4 / +747.7 ps | +153.1 / +203.2 / +852.1 |
+| setup at FF, func / mbist / scan_shift | +189.1 / +263.2 / +804.7 ps | +203.5 / +261.7 / +885.8 |
+| hold at SS / TT / FF, every mode | +11.8 / +14.7 / +10.0 ps | +12.6 / +12.9 / +9.1 |
+| core_clk insertion at SS (own script) | 233.7 to 318.5 ps (31.5 ps under 350) | 224.8 to 317.7 |
+| register skew at SS, sign-off; own script | 47.5; 53.2 ps | 56.0; 61.1 |
+| port registers from the mean at SS, sign-off | 23.0 ps | 17.1 |
+| worst tree-pin slew, SS / TT / FF | 58.5 / 47.2 / 42.6 ps (core clock), 33.2 / 24.2 / 20.8 ps (ring clock), none over 60 | 53.3 / 42.2 / 40.8; 31.2 / 23.3 / 19.5 |
+| clock gates; gate cells; balancing cells | 204; 1,284; 636 | 132; 1,284; 535 |
+| static IR drop, VSS / VDD; at 1.25 times | 8.75 / 5.98 mV; 10.94 / 7.48 mV (limit 21), 24 bumps | 8.86 / 5.41; 11.07 / 6.76 |
+| standard-cell area; SLVT share | 12,375.0 um2; 16.2% | 12,370.1; 16.4% |
+| utilization, placed with spares; at sign-off | 52.05%; 53.56% | 52.09%; 53.55% |
+| hold buffers; scan chains | 1,391; 16 chains of 13,999 flops | 1,267; 16 of 13,995 |
+| spares | 65 clusters, 910 cells (0.99%) | 59 clusters, 826 cells (0.89%) |
+| DRC; LVS; router | 0 markers in the judged rules; passes; 1 M1 spacing marker | 0; 0 opens, 0 shorts; 0 |
+| throughput, workload 32x32 / all escape / 16x16 | 1,883 / 1,883 / 518 cycles | the same |
+
+The figures are route-22's, which is not the signed-off build; `make docs`
+was not run from signoff-22, so the IR drop report, the integration figures,
+the timing models against the block and the routed picture stay release
+2.0's. The record of the runs is [runs/backend_10.rst](runs/backend_10.rst).
+
+Open in release 2.1:
+
+- The clean build of 56dc82d (route-23), its sign-off, the `--release` run,
+  `make docs` and the hand-off views from it.
+- The detailed placement does not keep two cells apart whose output pins meet
+  at their common edge; the ECO move answers it after routing.
+- The analysis's load shares count changes of value and so overstate a gate on
+  a pipeline that takes an operand every cycle; two such gates were tried and
+  taken out (pwr-1).
 
 ## Release 2.0: area recovery in a compact outline
 
@@ -70,7 +194,8 @@ area recovery of the analysis: the escape levels stored in stage C are its
 only change over release 1.3's RTL. The testbench is locked as release 1.2's,
 and its eleven runs pass with the intervals unchanged.
 
-Release 2.0 is commit 8e40965. It is rebuilt, beside its lock folder, by
+Release 2.0 is commit 8e40965. It is rebuilt, in a checkout with no lock
+folder beside it (its limits lack release 2.1's power goal), by
 
     git checkout 8e40965 && make signoff
 
@@ -173,6 +298,7 @@ Each release is rebuilt from its commit by one command from a clean checkout:
 
 | release | commit | command |
 | --- | --- | --- |
+| 2.1, 1.0 GHz, 255.6 x 170.4 um, less power (not yet signed off) | 56dc82d | `git checkout 56dc82d && make signoff` |
 | 2.0, 1.0 GHz, 255.6 x 170.4 um | 8e40965 | `git checkout 8e40965 && make signoff` |
 | 1.3, 1.0 GHz, 267 x 178 um | d906cf3 | `git checkout d906cf3 && make signoff` |
 | 1.2, 900 MHz | 3cabae5 | `git checkout 3cabae5 && make signoff` |
@@ -180,15 +306,16 @@ Each release is rebuilt from its commit by one command from a clean checkout:
 | 1.0.1 | ed641e1 | `git checkout ed641e1 && make signoff` |
 | 1.0 | 50d517e | `git checkout 50d517e && make signoff` |
 
-Release 2.0 is rebuilt beside its lock folder, which holds the same limits
+Release 2.1 is rebuilt beside its lock folder, which holds the same limits
 as its commit (`signoff lock` passes). Rebuild an older release in a
 checkout that has no lock folder beside it, so that its own committed limits
-stand. `signoff lock` then reports `LOCK N/A` (nothing was compared), and sign-off's `lock` check has nothing to
-judge. Beside the lock folder of release 2.0, an older release fails `lock`
-(on a checkout of d906cf3: `LOCK FAIL`, `signoff/plt_search.limits.toml`
-changed), because its committed limits are older (a period of 1.111 ns, or a
-die of 47,526 um2 against the ceiling of 45,250 um2), and copying the newer
-limits in fails its own outline or period.
+stand. `signoff lock` then reports `LOCK N/A` (nothing was compared), and
+sign-off's `lock` check has nothing to judge. Beside the lock folder of
+release 2.1, an older release fails `lock` (on a checkout of 8e40965: `LOCK
+FAIL`, `signoff/plt_search.limits.toml` changed), because its committed
+limits are older (no power goal of 33.1 mW, a period of 1.111 ns, or a die
+of 47,526 um2 against the ceiling of 45,250 um2), and copying the newer
+limits in fails its own power, outline or period.
 
 ## Release 1.3: the 1.0 GHz speed grade
 
@@ -451,6 +578,13 @@ in [signoff/pending](signoff/pending). Release 1.3 stays signed off as the
 drop-in 1.0 GHz part in 267 x 178 um (build route-12, runs signoff-12 and
 release-12), and release 1.2 at 900 MHz, each on its own commit.
 
+Release 2.1 (commit 56dc82d, RTL frozen at fca04ba) is not yet signed off.
+Its first build, route-22 from fca04ba, met the power goal (31.92 mW against
+at most 33.1) and every other check and figure, and failed `routing` on one
+M1 spacing marker; the clean build of 56dc82d (route-23) was running when
+this was written. Release 2.0 stays the signed-off part until release 2.1's
+build passes sign-off and the release bars.
+
 The clock script reads clock gate views whose CLK-to-GCLK arcs keep no
 condition (`scripts/clock_gate_views.py`), so that in the scan shift mode it
 measures insertion and skew at every sink, and it fails on any sink without
@@ -470,7 +604,10 @@ section 1); function, interfaces and the register map are unchanged, and the
 testbench is locked as release 1.2's. Release 2.0 changes it once more
 (commit b56dcd0): stage C stores the 32x32 escape levels over the samples and
 stage F reads them, for the area recovery; function, interfaces, intervals
-and the register map are unchanged. Release 1.3's outline is 267 x 178 um
+and the register map are unchanged. Release 2.1 changes it once more (commit
+fca04ba): ten register groups take clock gates of their own, for the power
+recovery; function, interfaces, intervals and the register map are
+unchanged. Release 1.3's outline is 267 x 178 um
 with release 1.2's pins, grid and bumps; release 2.0's is 255.6 x 170.4 um
 (3:2, long side east-west, die area 43,554 um2), with the same pins in the
 same order along each edge, scaled spans, the grid laid again and the same
@@ -529,7 +666,11 @@ Open:
 - The design has about 97,000 standard cells against the 50,000-cell
   estimate (see `runs/map_width.rst`).
 - The clock gate copies still pay their clock pins at every edge (release
-  1.1's record, [runs/backend_6.rst](runs/backend_6.rst)).
+  1.1's record, [runs/backend_6.rst](runs/backend_6.rst)); release 2.1's
+  gates keep their number at 1,284.
+- Release 2.1's sign-off: the clean build of 56dc82d (route-23), its
+  `--release` run and `make docs` from it
+  ([runs/backend_10.rst](runs/backend_10.rst), sections 4 and 7).
 - The DRC deck judged one draw of 94 of the 468 windows of route-21's GDS;
   the 17 rules that stock blocks break are not judged.
 
