@@ -924,12 +924,12 @@ taps and fill. A record of each run is in the file named in the last column.
      - ``backend_10.rst``
    * - route-23
      - 56dc82d, ``make signoff`` from a clean checkout
-     - running when the record was written
+     - ECO round 2, running when the record was written
      -
      -
      -
      -
-     -
+     - 0 router violations after ECO round 1 (the marker's cell moved 0.108 um)
      -
      - 255.6 x 170.4
      - ``backend_10.rst``

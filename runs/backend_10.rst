@@ -327,7 +327,13 @@ the clean build below routes the same database.
 
 **Run route-23.** ``make signoff SIGNOFF_ARGS=--record SIGNOFF_JOBS=10`` from
 a clean clone of 56dc82d with an empty build folder, started at 05:09. It is
-release 2.1's build for sign-off. It had not finished when this record was
+release 2.1's build for sign-off. Its detailed route is route-22's
+(``7_2_route.def`` byte-identical), with the same marker. ECO round 1 moved
+``_156168_`` 0.108 um east and routed 184 nets again, and the route ended with
+no violation (1,210, 52, 4, 4 and 0 in its first passes; 1,100 s against
+route-22's 1,476 s). Round 2 found no violating net, setup +24.7 ps and hold
++8.7 ps, and repaired six slew or capacitance violations. The run was in
+round 2's route at 06:52, and its sign-off had not run when this record was
 written.
 
 5. Before and after
@@ -410,8 +416,9 @@ failed on its bad input.
 
 - Release 2.1 is not signed off: route-22 failed ``routing`` on one M1
   spacing marker, and route-23, the clean build of the commit with the ECO
-  move, had not finished when this record was written. Its sign-off and the
-  ``--release`` run on it are release 2.1's done-when.
+  move, had cleared the marker in ECO round 1 but not reached sign-off when
+  this record was written. Its sign-off and the ``--release`` run on it are
+  release 2.1's done-when.
 - The marker's cause is the placement of two cells whose output pins meet at
   their common edge; the detailed placement does not keep such pairs apart,
   and the ECO move answers it only after routing.

@@ -95,9 +95,10 @@ final database (run by hand; each failed on its bad input). Commit 56dc82d
 lets the timing ECO move one of two cells that meet at such a marker two sites
 away from it before the nets are routed again; on route-22's database it
 moves `_156168_` 0.108 um into free sites. Run route-23, the same command from
-a clean checkout of 56dc82d, started at 05:09 and had not finished when this
-was written; its sign-off and the `--release` run on it are what release 2.1
-still needs. `signoff lock` passes, and `signoff/pending` stays empty, since
+a clean checkout of 56dc82d, started at 05:09; its detailed route is
+route-22's, byte for byte, and its first ECO round moved that cell and routed
+clean (0 violations). It was in the second ECO round when this was written;
+its sign-off and the `--release` run on it are what release 2.1 still needs. `signoff lock` passes, and `signoff/pending` stays empty, since
 the power goal is met.
 
 Figures of route-22 (signoff-22 and the own checks on it) against release
@@ -581,8 +582,8 @@ release-12), and release 1.2 at 900 MHz, each on its own commit.
 Release 2.1 (commit 56dc82d, RTL frozen at fca04ba) is not yet signed off.
 Its first build, route-22 from fca04ba, met the power goal (31.92 mW against
 at most 33.1) and every other check and figure, and failed `routing` on one
-M1 spacing marker; the clean build of 56dc82d (route-23) was running when
-this was written. Release 2.0 stays the signed-off part until release 2.1's
+M1 spacing marker; the clean build of 56dc82d (route-23) cleared the marker
+in its first ECO round and was still running when this was written. Release 2.0 stays the signed-off part until release 2.1's
 build passes sign-off and the release bars.
 
 The clock script reads clock gate views whose CLK-to-GCLK arcs keep no
