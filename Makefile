@@ -105,22 +105,6 @@ OPENROAD := openroad -no_init -exit
 PLACED := $(FLOW_OUT)/5_2_place.odb
 SPARED := $(FLOW_OUT)/5_3_spares.odb
 
-# A metal-only change on this layout's spare cells (release 1.2's construction): the base is built in BASE_OUT from
-# the RTL with the change in ECO_CHANGE taken out (scripts/base_sources.py, which checks the base's RTL against
-# eco/base_sources.sha256), and the change in CHANGE_OUT from the base's final database by stage 8's metal-only ECO
-# (flow/backend.mk). The release build in build/flow is a fresh implementation and uses neither.
-BASE_OUT := build/base
-CHANGE_OUT := build/change
-BASE_DESIGN_JSON := $(BASE_OUT)/src/design.json
-ECO_CHANGE := eco/status_mixed.diff
-ECO_RUNS := +test=status_mixed
-.PHONY: base-sources
-base-sources:
-	python3 scripts/base_sources.py design.json $(ECO_CHANGE) eco/base_sources.sha256 $(BASE_OUT)/src \
-	    $(addprefix --drop-run=,$(ECO_RUNS)) --config $(SIGNOFF_CONFIG) --base-out $(BASE_OUT)
-base-%: base-sources
-	$(MAKE) FLOW_OUT=$(BASE_OUT) DESIGN_JSON=$(BASE_DESIGN_JSON) $*
-
 # signoff runs the whole sign-off
 .PHONY: signoff picture all synth floorplan scan pdn global_place place spares views power-sources ci \
     check-setup check-floorplan check-floorplan-bad check-setup-bad signoff-early ci-flow ci-function clean-flow FORCE
@@ -288,29 +272,6 @@ signoff:
 	test $$run -eq 0 || status=1; \
 	$(MAKE) --no-print-directory own-checks DB=$(FLOW_OUT)/9_final.odb NETLIST=$(FLOW_OUT)/9_final.v || status=1; \
 	$(MAKE) --no-print-directory own-checks-bad DB=$(FLOW_OUT)/9_final.odb NETLIST=$(FLOW_OUT)/9_final.v || status=1; \
-	exit $$status
-
-# Sign-off of a metal-only change as release 1.2 was built: the base in BASE_OUT and its sign-off by the configuration
-# that base-sources writes, then the change in CHANGE_OUT and its sign-off, the own checks, and the change's bench run
-# on the base's RTL, where it must fail
-BASE_CONFIG := $(BASE_OUT)/src/plt_search_base.toml
-BASE_SIGNOFF_OUT := build/signoff/plt_search_base
-BASE_MAKE = $(MAKE) --no-print-directory FLOW_OUT=$(BASE_OUT) DESIGN_JSON=$(BASE_DESIGN_JSON)
-CHANGE_MAKE = $(MAKE) --no-print-directory FLOW_OUT=$(CHANGE_OUT)
-.PHONY: signoff-change
-signoff-change: base-sources
-	@status=0; \
-	$(BASE_MAKE) $(BASE_OUT)/9_final.gds || exit 1; \
-	signoff run $(BASE_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || status=1; \
-	$(BASE_MAKE) own-checks DB=$(BASE_OUT)/9_final.odb NETLIST=$(BASE_OUT)/9_final.v CHECKS_OUT=build/checks/base \
-	    SIGNOFF_OUT=$(BASE_SIGNOFF_OUT) || status=1; \
-	$(CHANGE_MAKE) handoff || exit 1; \
-	signoff run $(SIGNOFF_CONFIG) -D layout=change/9_final -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || status=1; \
-	$(CHANGE_MAKE) own-checks DB=$(CHANGE_OUT)/9_final.odb NETLIST=$(CHANGE_OUT)/9_final.v \
-	    UTILIZATION_ODB=$(BASE_OUT)/5_3_spares.odb || status=1; \
-	$(CHANGE_MAKE) own-checks-bad DB=$(CHANGE_OUT)/9_final.odb NETLIST=$(CHANGE_OUT)/9_final.v \
-	    UTILIZATION_ODB=$(BASE_OUT)/5_3_spares.odb || status=1; \
-	$(MAKE) --no-print-directory check-change-test-bad || status=1; \
 	exit $$status
 
 # The committed picture of the routed block (doc/img/routed.png): the finish stage's picture, scaled

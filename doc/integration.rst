@@ -231,33 +231,28 @@ below shows release 2.0's 59 (build route-21), none of them used:
    :alt: Spare clusters on the core, dense regions outlined in green, crowded
          tiles in orange
 
-A metal-only change is made by ``make signoff-change``: the base layout is
-built from its own sources in ``build/base/``, and the change in
-``build/change/`` is the base's final database with the change applied
-(``flow/metal_eco.tcl``, stage 8 of a build in ``build/change/``). Release
-1.2 was built so; releases 1.3 and 2.0 are fresh implementations, and their
-``make signoff`` runs no change stage. The base's sources are checked against
-``eco/base_sources.sha256``, which holds release 1.1's RTL for release 1.2's
-change; a change on release 2.0's spares starts by writing the hashes of
-release 2.0's RTL there. Sign-off's ``[frozen]`` entry for a change names the
-base's final database and keeps ``base_layers`` as well. To make the next
-change:
+Release 1.2's change (STATUS bit 4) was made in metal only on release 1.1's
+spares. That path runs at release 1.2's commit 3cabae5, where ``make
+signoff`` builds the base from its own sources, makes the change on the base's
+final database and signs off both, and ends with the change's bench run on the
+base's RTL, which must fail. Its scripts and the change's files stay in the
+tree, outside the build and CI of later commits:
 
-1. Change the RTL and add its test. Write the diff of the RTL against the
-   base's RTL, which is release 1.1's, into ``eco/status_mixed.diff``
-   (``git diff 6d3df63 -- rtl/``), so that it holds every change since the
-   base. The base's RTL is rebuilt from the current RTL and this diff, and
-   checked against ``eco/base_sources.sha256``. All changes are then made
-   together on the base's layout, and ``frozen`` compares the result with the
-   base.
-2. List any register that the change adds, and that therefore sits off the
-   scan chains, in ``eco/unscanned_registers.txt``.
-3. Run ``make signoff-change``. ``scripts/eco_patch.py`` takes the cones of the
-   registers that the change adds or that read an added register from the
-   changed RTL's netlist and maps them onto the spare masters, and
-   ``flow/metal_eco.tcl`` puts each patch cell on the nearest free spare,
-   gives an added register the RTL's name, and routes the touched nets again.
-4. Check ``frozen``, ``equiv`` and ``rtl`` in the release's sign-off run.
+- ``scripts/base_sources.py`` takes the change's RTL diff
+  (``eco/status_mixed.diff``) out of the current RTL and checks each file
+  against the base's hashes (``eco/base_sources.sha256``, release 1.1's RTL).
+- ``scripts/eco_patch.py`` takes the cones of the registers that the change
+  adds or that read an added register from the changed RTL's netlist and maps
+  them onto the spare masters.
+- ``flow/metal_eco.tcl`` puts each patch cell on the nearest free spare, gives
+  an added register the RTL's name, and routes the touched nets again.
+- ``eco/unscanned_registers.txt`` lists the registers that the change puts on
+  spare flops, off the scan chains.
+
+At this commit no make target runs them, and ``make signoff`` builds the
+release fresh. A metal-only change on release 2.1's spares must first bring
+this path back into the build, with the base's hashes of release 2.1's RTL,
+and prove it on release 2.1's layout.
 
 After release 1.2's change, these of release 1.2's spares were left free:
 

@@ -125,54 +125,6 @@ ROUTE_FRESH ?= 0
 eco-route-session:
 	$(call run,$(ECO_STEP),ROUTE_FRESH=$(ROUTE_FRESH) ROUTE_INPUT=$(ROUTE_INPUT) ROUTE_OUTPUT=$(ROUTE_OUTPUT) $(OPENROAD) flow/detail_route.tcl)
 
-# Stage 8 of a metal-only change (CHANGE_OUT): the functional change in metal only, on the base's final database. The patch is the
-# changed registers' cones from the changed RTL's netlist, mapped onto the spare cells' masters
-# (scripts/eco_patch.py); flow/metal_eco.tcl puts it on the nearest free spares and routes the touched nets again.
-ifeq ($(FLOW_OUT),$(CHANGE_OUT))
-ECO_SPARE_FLOP := $(filter SDF%,$(SPARE_MIX))
-ECO_SPARE_LOGIC := $(filter-out SDF%,$(filter %_ASAP7_75t_L,$(SPARE_MIX)))
-ECO_MAP_LIBS := $(filter-out %_SEQ_LVT_SS_nldm_220123.lib,$(filter %_LVT_SS_nldm_211120.lib.gz %_LVT_SS_nldm_220122.lib.gz,$(SS_LIBS)))
-export ECO_SPARE_FLOP
-
-eco: $(FLOW_OUT)/8_4_eco.odb
-$(FLOW_OUT)/eco/patch.inputs: $(FLOW_OUT)/1_synth.v $(BASE_OUT)/1_synth.v scripts/eco_patch.py $(SS_LIBS) FORCE
-	$(call record,$(filter-out FORCE,$^),$(ECO_SPARE_LOGIC) $(ECO_MAP_LIBS))
-$(FLOW_OUT)/eco/patch.json: $(FLOW_OUT)/eco/patch.inputs
-	$(call run,8_0_eco_patch,python3 scripts/eco_patch.py --base $(BASE_OUT)/1_synth.v --new $(FLOW_OUT)/1_synth.v \
-	    --liberty $(SS_LIBS) --map-liberty $(ECO_MAP_LIBS) --spares $(ECO_SPARE_LOGIC) --out $(FLOW_OUT)/eco)
-$(FLOW_OUT)/8_4_eco.inputs: $(BASE_OUT)/9_final.odb $(FLOW_OUT)/eco/patch.json flow/setup.tcl flow/metal_eco.tcl \
-    flow/detail_route.tcl flow/clear_nets.tcl flow/backend_common.tcl $(FLOW_SDC) FORCE
-	$(call record,$(filter-out FORCE,$^),$(SS_LIBS) $(FF_LIBS) $(ECO_SPARE_FLOP) $(ROUTE_ADJUSTMENT))
-$(FLOW_OUT)/8_4_eco.odb: $(FLOW_OUT)/8_4_eco.inputs
-	$(call run,8_1_metal_eco,ECO_BASE_ODB=$(BASE_OUT)/9_final.odb ECO_PATCH=$(FLOW_OUT)/eco/patch.json \
-	    $(OPENROAD) flow/metal_eco.tcl)
-	$(MAKE) --no-print-directory metal-eco-route
-
-# The change's route. Where the router stops on a pin without an access point (DRT-1231) on a net that the change
-# did not touch, that net loses its wires too and the route runs again, up to three times; only then is every
-# signal net routed again from its guides, as in the timing ECO.
-.PHONY: metal-eco-route
-metal-eco-route:
-	@input=8_1_metal_eco.odb; \
-	for attempt in 1 2 3; do \
-	    step=8_2_metal_eco_route_$$attempt; \
-	    $(MAKE) --no-print-directory eco-route-session ROUTE_INPUT=$$input ROUTE_OUTPUT=8_4_eco.odb ECO_STEP=$$step && exit 0; \
-	    pins=$$(grep -o 'Pin [^ ]* does not have access point' $(FLOW_LOGS)/$$step.log | awk '{print $$2}' | sort -u); \
-	    test -n "$$pins" || exit 1; \
-	    echo "make: $$step stopped on DRT-1231 at $$pins, whose nets are routed again"; \
-	    CLEAR_PINS="$$pins" ROUTE_INPUT=$$input ROUTE_OUTPUT=8_1_metal_eco_$$attempt.odb $(OPENROAD) flow/clear_nets.tcl || exit 1; \
-	    input=8_1_metal_eco_$$attempt.odb; \
-	done; \
-	echo "make: the change's route stopped on DRT-1231 three times, every signal net is routed again"; \
-	$(MAKE) --no-print-directory eco-route-session ROUTE_INPUT=$$input ROUTE_OUTPUT=8_4_eco.odb \
-	    ECO_STEP=8_2_metal_eco_route_fresh ROUTE_FRESH=1
-
-# The base's databases, built in their own folder by a make of their own
-$(BASE_OUT)/9_final.odb $(BASE_OUT)/1_synth.v: FORCE
-	$(MAKE) --no-print-directory base-sources
-	$(MAKE) --no-print-directory FLOW_OUT=$(BASE_OUT) DESIGN_JSON=$(BASE_DESIGN_JSON) $@
-else
-
 # Stage 8: timing ECO on the routed database
 eco: $(FLOW_OUT)/8_4_eco.odb
 $(FLOW_OUT)/8_eco.inputs: $(FLOW_OUT)/7_2_route.odb flow/setup.tcl flow/eco.tcl flow/detail_route.tcl flow/extract.tcl flow/backend_common.tcl $(FLOW_SDC) FORCE
@@ -191,8 +143,6 @@ $(FLOW_OUT)/8_4_eco.odb: $(FLOW_OUT)/8_4_eco.inputs
 	@if [ -e $(FLOW_OUT)/8_3_eco_repair.odb ]; then \
 	    $(MAKE) --no-print-directory eco-route ROUTE_INPUT=8_3_eco_repair.odb ROUTE_OUTPUT=8_4_eco.odb ECO_STEP=8_4_eco_route; \
 	fi
-
-endif
 
 # Sign-off ECO: after a sign-off run on the final database, round 3 repairs what the run's own extraction finds under
 # the margins (flow/eco.tcl reads its parasitics), its nets are routed again, and the final stage runs again on its

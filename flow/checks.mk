@@ -27,11 +27,9 @@ own-netlist:
 	    echo "own-netlist: $(NETLIST) is newer than $(DB)"; \
 	fi
 
-# Scan shift through every chain of the netlist. A metal-only change (CHANGE_OUT) lists the registers that it puts
-# on spare scan flops, which sit off the chains.
-UNSCANNED_LIST ?= $(if $(filter $(CHANGE_OUT),$(FLOW_OUT)),eco/unscanned_registers.txt,)
+# Scan shift through every chain of the netlist
 check-scan-shift:
-	python3 scripts/scan_shift.py $(NETLIST) $(CHECKS_OUT)/scan_shift $(UNSCANNED_LIST)
+	python3 scripts/scan_shift.py $(NETLIST) $(CHECKS_OUT)/scan_shift
 
 # Four-state reset of the RTL and of the netlist
 check-reset-x:
@@ -77,7 +75,7 @@ check-scan-shift-bad:
 	    $(NETLIST) > $(CHECKS_OUT)/bad/scan_enable_low.v
 	test $$(grep -c "SE(1'b0)" $(CHECKS_OUT)/bad/scan_enable_low.v) -eq 1
 	python3 scripts/expect_failure.py "shifted wrongly" -- \
-	    python3 scripts/scan_shift.py $(CHECKS_OUT)/bad/scan_enable_low.v $(CHECKS_OUT)/scan_shift_bad $(UNSCANNED_LIST)
+	    python3 scripts/scan_shift.py $(CHECKS_OUT)/bad/scan_enable_low.v $(CHECKS_OUT)/scan_shift_bad
 
 # Reset: a reset synchronizer that never asserts.
 check-reset-x-bad:

@@ -329,9 +329,6 @@ def source_registers(cells, drivers, net, depth=4):
     return found
 
 
-UNSCANNED_LIST = "eco/unscanned_registers.txt"
-
-
 def scan_sections(netlist, settings, top):
     say(f"reading {netlist}")
     cells, ports = read_netlist(netlist, top)
@@ -341,10 +338,6 @@ def scan_sections(netlist, settings, top):
              if master.startswith(("DFF", "SDF", "ASYNC_DFF")) and "CLK" in pins]
     spares = {index for index in flops if plain(cells[index][1]).startswith("spare_")}
     flops = [index for index in flops if index not in spares]
-    unscanned = set()
-    if os.path.exists(UNSCANNED_LIST):
-        with open(UNSCANNED_LIST) as handle:
-            unscanned = {line.split()[0] for line in handle if line.strip() and not line.startswith("#")}
     on_chain = {index for chain, _ in chains for index in chain}
     clock_of = {index: clock_source(cells, drivers, ports, cells[index][2].get("CLK", "")) for index in flops}
     say(f"{len(flops)} flops, {len(on_chain)} on {len(chains)} chains")
@@ -362,10 +355,6 @@ def scan_sections(netlist, settings, top):
                       "capture cycle is unknown to the pattern generator")
             detail = (f"``{plain(name)}`` from " + ", ".join(f"``{plain(cells[source][1])}``" for source in foreign)
                       + f" on ``{clock_of[foreign[0]]}``")
-        elif plain(name) in unscanned:
-            reason = ("Registers of the metal-only change", "they sit on spare scan flops whose scan enable is tied "
-                      "low")
-            detail = f"``{plain(name)}``"
         elif "ASR" in master or master.startswith("ASYNC"):
             reason = ("Flops with asynchronous set or reset", "the kit's scan flop has neither, and ``scan_mode`` "
                       "bypasses these reset synchronizer stages instead")

@@ -481,7 +481,8 @@ renamed spare flop in its place; 79 nets rerouted), and `equiv` and `rtl`
 proving the layout against the changed RTL. The own checks passed, and each
 failed on its bad input once the SLVT bad input's generator freed the spare
 cells (commit 3cfed38; on the first try it could not swap them); the new bench
-run `status_mixed` fails on release 1.1's RTL (`make check-change-test-bad`).
+run `status_mixed` fails on release 1.1's RTL (`make check-change-test-bad`,
+a target of that commit).
 The release bars pass on the same build (run release-8, `SIGNOFF PASS`, 30
 checks). The base's run signoff-8-base passed every check but `faults`, whose
 copies of the project ran out of disk; `faults` alone passed 24 of 24 when run
@@ -490,6 +491,12 @@ again on the same build.
 Release 1.2 is commit 3cabae5. It is rebuilt by
 
     git checkout 3cabae5 && make signoff
+
+The metal-only change path runs at that commit alone. Its scripts and the
+change's files (`scripts/base_sources.py`, `scripts/eco_patch.py`,
+`flow/metal_eco.tcl` and `eco/`) stay in the tree, outside the build and CI
+of later commits, and no later make target runs them
+([runs/metal_change_path.rst](runs/metal_change_path.rst)).
 
 Run route-9 is that command (`make signoff SIGNOFF_ARGS=--record
 SIGNOFF_JOBS=10`) from a clean checkout of 3cabae5 with an empty build folder.
@@ -674,6 +681,10 @@ Open:
   ([runs/backend_10.rst](runs/backend_10.rst), sections 4 and 7).
 - The DRC deck judged one draw of 94 of the 468 windows of route-21's GDS;
   the 17 rules that stock blocks break are not judged.
+- The metal-only change path runs only at release 1.2's commit 3cabae5 (as
+  `make signoff` there). At this commit it is outside the build and CI, so a
+  metal-only change on release 2.1's spares has no runnable target until the
+  path is brought back and proven on release 2.1's layout.
 
 ## Using the repository
 
@@ -716,7 +727,6 @@ Other targets:
 | `make route` | clock trees, global and detailed routing, `build/flow/7_2_route.odb` |
 | `make` | everything to the hand-off views in `build/handoff/` |
 | `make signoff` | the release from the RTL to the hand-off views in `build/flow/` and `build/handoff/`, its sign-off, the sign-off ECO and sign-off again when the first sign-off run fails or a release margin is missed (`check-margins`), then the own checks and their bad inputs |
-| `make signoff-change` | a metal-only change as release 1.2 was built: the base in `build/base/`, its sign-off and own checks, the change on the base's final database in `build/change/`, its sign-off and own checks ([doc/integration.rst](doc/integration.rst)) |
 | `make spare-picture` | the picture of the spare clusters, `doc/img/spares.png` |
 | `make congestion-map` | the routing congestion picture of the global-routed database, `doc/img/congestion.png` |
 | `make docs DOCS_RUN=... DOCS_BUILD=...` | the IR drop report, the integration figures and the timing model comparison, from a sign-off run and its build |
