@@ -46,7 +46,11 @@ Findings
        sample half for 680 cycles against a 650-cycle target.
      - For CUs up to 16x16, stage C writes the escape levels into unused words
        of the horizontal map half and releases the sample half at its end.
-     - ``test=cu16`` (``bench_cu16_interval_cycles``)
+       The case still fails at width 16 (648 to 691 cycles sustained). The
+       block is built at ``MAP_WIDTH`` = 32, which closes it.
+     - mapper-width record (``runs/map_width.rst``), 16x16 intervals at
+       widths 32 and 16, and ``test=cu16`` (``bench_cu16_interval_cycles``)
+       at width 32
    * - DR-4
      - serious
      - A unit idle at reset (clock gate closed) gets no clock edge while the

@@ -155,8 +155,11 @@ Bring-up
 2. Assert ``core_rst_n`` for at least 40 ns and ``ring_rst_n`` for at least
    30 ns. The core reset must last four ring periods so that the ring node
    sees it through its synchronizer.
-3. Wait 128 core cycles after the core reset ends, while the block clears its
-   histogram tables. ``side_ready`` and ``smp_ready`` rise when it is done.
+3. Wait while the block clears its histogram tables after the core reset
+   ends. The first side word or beat is taken at the 134th core clock edge
+   after ``core_rst_n`` rises, or at the 135th where the release meets the
+   synchronizer's first edge. ``side_ready`` and ``smp_ready`` rise when the
+   clear is done.
 4. Load the 128 words of the bin-cost table over the ring: write 0 to
    BINCOST_ADDR, then write BINCOST_DATA 128 times, since the address
    increments after each write. The reset does not clear the table.
@@ -195,13 +198,19 @@ In ``mbist`` mode ``side_ready`` and ``smp_ready`` stay low.
 Scan test
 ---------
 
-Set ``scan_mode`` while the core reset is asserted. It bypasses the reset
-synchronizers, so both resets act directly. ``scan_en`` selects shift and is
-also the test enable of every clock gate, so every gated register shifts. The
-16 chains run from ``scan_in`` to ``scan_out``: chains 0 to 14 on ``core_clk``
-and chain 15 on ``ring_clk``, both at 10 ns in shift. Each ``scan_out`` pin is
-held low while ``scan_en`` is low. The scan flops have only an inverted output,
-so a chain inverts at every stage.
+Set ``scan_mode`` while the core reset is asserted. In scan mode the reset
+synchronizers' asynchronous reset is held off, so ``core_rst_n`` and
+``ring_rst_n`` have no effect and the scan chains control the logic's reset.
+The data ports and the ring are not used in scan mode, and what they do is
+free. ``scan_en`` selects shift and is also the test enable of every clock
+gate, so every gated register shifts. The 16 chains run from ``scan_in`` to
+``scan_out``: chains 0 to 14 on ``core_clk`` and chain 15 on ``ring_clk``, both
+at 10 ns in shift. Each ``scan_out`` pin is held low while ``scan_en`` is low.
+The scan flops have only an inverted output, so a chain inverts at every stage.
+
+To leave scan mode, assert both resets, clear ``scan_mode``, and hold each
+reset for its minimum length after ``scan_mode`` falls. A scan shift leaves
+every flop at random, so both domains must be reset.
 
 Integration figures, section Scan chains, gives each chain's length and end
 flops, and which flops are left off the chains and why. Section Clock gating

@@ -34,7 +34,7 @@ port                dir    width clock        use
 ``ring_out_ready``  in     1     ring_clk     response byte taken
 ``ring_out_data``   out    8     ring_clk     response byte
 ``scan_en``         in     1                  scan shift enable, also the clock gates' test enable
-``scan_mode``       in     1     static       scan test mode, bypasses the reset synchronizers
+``scan_mode``       in     1     static       scan test mode, reset pins have no effect
 ``mbist_mode``      in     1     static       memory BIST mode
 ``scan_in``         in     16                 scan chain inputs, chain 15 on ``ring_clk``
 ``scan_out``        out    16                 scan chain outputs
@@ -56,8 +56,9 @@ A CU's samples arrive as ``N / 4`` beats in raster order, four samples to a
 beat. Sample ``j`` of a beat is in bits ``30j+29:30j``, with ``c0`` in the low
 ten bits, ``c1`` in the middle and ``c2`` in the high ten bits. The block takes
 at most one beat every four cycles. The beats of a CU are taken only after that
-CU's header word has been taken on the side interface, so the header must be
-sent first, and the CUs' sample streams follow one another with no gap word.
+CU's header word has been taken on the side interface. ``smp_valid`` may be
+raised before that, and ``smp_ready`` stays low until then. The CUs' sample
+streams follow one another with no gap word.
 
 Side information
 ----------------
@@ -69,13 +70,16 @@ word    content
 ======= ============================================================
 0       header: [1:0] size (0 8x8, 1 16x16, 2 32x32, 3 taken as 32x32),
         [7:2] QP, [19:8] lambda in 1/16 units, [25:20] predictor size
-        ``Q0``, other bits ignored
+        ``Q0``
 1-32    predictor: entry ``2(i-1)`` in [29:0] and ``2(i-1)+1`` in
         [61:32] of word ``i``, entry 63 ignored, entries from ``Q0``
         ignored
 33      context probabilities 0 to 3 in [14:0], [30:16], [46:32], [62:48]
 34      context probabilities 4 and 5 in [14:0], [30:16]
 ======= ============================================================
+
+Bits that the table does not name are ignored in every word, for example bits
+[31:30] and [63:62] of a predictor word.
 
 The header of CU ``k + 1`` is taken once stage A has started CU ``k``. Its
 predictor and context words are taken once CU ``k - 1`` has left the block, so
@@ -108,46 +112,52 @@ status meaning
 ====== =====================================================
 
 A write's response is the status byte alone. One request is handled at a
-time: ``ring_in_ready`` is low from the last byte of a request until the last
-byte of its response has been taken.
+time. ``ring_in_ready`` goes low after the last byte of a request is taken
+and stays low up to and including the cycle in which the last byte of its
+response is taken. It can be high from the next cycle.
 
 Registers
 ---------
 
 Registers are 32 bits wide and live in the core clock domain.
 
-======= =============== ====== ================================================
+======= =============== ====== =====================================================
 address name            access content
-======= =============== ====== ================================================
+======= =============== ====== =====================================================
 0x00    ID              RO     0x504C5401
 0x01    CONFIG          RO     [5:0] ``MAP_WIDTH``
-0x02    STATUS          RO,    [0] a CU is in flight, [1] ``mbist_mode``,
-                        W1C    [2] BIST done, [3] BIST failed, [4] bin-cost
+0x02    STATUS          RO,    [0] a CU is in flight, 1 from just after a header is
+                        W1C    taken, before any beat, until just after that CU's
+                               last result word is taken, [1] ``mbist_mode``,
+                               [2] BIST done, [3] BIST failed, [4] bin-cost
                                table mixed (sticky, write 1 to clear)
-0x03    CU_COUNT        RO     result packets completed since reset, wraps
+0x03    CU_COUNT        RO     result packets completed since reset, each counted
+                               when its last word is taken, wraps
 0x04    BINCOST_ADDR    RW     [6:0] bin-cost table address
 0x05    BINCOST_DATA    RW     write: stores ``{32'b0, data}`` at BINCOST_ADDR,
                                then BINCOST_ADDR increments (127 wraps to 0).
-                               read: bits 31:0 of the word at BINCOST_ADDR
+                               read: bits 31:0 of the word at BINCOST_ADDR, which
+                               stays unchanged
 0x06    BIST_CONTROL    WO     bit 0 = 1 starts BIST in ``mbist`` mode, and is
                                ignored otherwise. Reads 0
 0x07    BIST_STATUS     RO     [0] done, [1] failed, [13:2] failing macros
-======= =============== ====== ================================================
+======= =============== ====== =====================================================
 
-Other addresses answer status 2. The failing-macro bits are, from bit 2 up:
-``u_smp_ram0``, ``u_smp_ram1``, ``u_map_h0``, ``u_map_h1``, ``u_map_v0``,
-``u_map_v1``, ``u_bp_h``, ``u_bp_v``, ``u_hist_rf0``, ``u_hist_rf1``,
-``u_pred_rf``, ``u_bincost_ram``.
+Bits not named read 0. Other addresses answer status 2. The failing-macro bits
+are, from bit 2 up: ``u_smp_ram0``, ``u_smp_ram1``, ``u_map_h0``,
+``u_map_h1``, ``u_map_v0``, ``u_map_v1``, ``u_bp_h``, ``u_bp_v``,
+``u_hist_rf0``, ``u_hist_rf1``, ``u_pred_rf``, ``u_bincost_ram``.
 
 Shared resources
 ~~~~~~~~~~~~~~~~
 
-The bin-cost table is read by the side unit while it loads a CU's context
-costs and written or read by BINCOST_DATA. The side unit goes first, and the
-register access waits until the table is free, so both complete. A CU whose
-costs are loaded while the table is being written takes each word as it is at
-the time of its read, so the order is free: load the table before you send the
-first CU, and again after BIST.
+The bin-cost table is read by the side unit while it loads a CU's context costs
+and written or read by BINCOST_DATA. The side unit reads a CU's six words in
+the 12 core cycles after it takes the CU's side word 34. The side unit goes
+first, and the register access waits until the table is free, so both complete.
+A CU whose costs are loaded while the table is being written takes each word as
+it is at the time of its read, so the order is free: load the table before you
+send the first CU, and again after BIST.
 
 STATUS bit 4 shows that this happened. It is set when a BINCOST_DATA write
 stores a word into the table while the side unit is loading a CU's context
@@ -167,25 +177,36 @@ least 30 ns. Either may be asserted at any time, alone or together with the
 other.
 
 A core reset drops every CU in flight, including beats, side words and result
-words already transferred, and clears the registers and the BIST state, but
-not the bin-cost table. ``smp_ready``, ``side_ready`` and ``res_valid`` are low
-during the reset and for 128 cycles after it while the histogram tables are
-cleared. A ring request that completes while the core is in reset, or that the
-core reset interrupts, is answered with status 1, and a write it carried may or
-may not have been done.
+words already transferred, and clears the registers and the BIST state, but not
+the bin-cost table. ``smp_ready``, ``side_ready`` and ``res_valid`` are low
+during the reset and while the histogram tables are cleared after it. The first
+side word or beat is taken at the 134th core clock edge after ``core_rst_n``
+rises, or at the 135th where the release meets the synchronizer's first edge. A
+ring request that completes while the core is in reset, or that the core reset
+interrupts, is answered with status 1, and a write it carried may or may not
+have been done.
 
 A ring reset drops any request in the ring node and any response not yet sent.
 A write whose request had reached the core before the ring reset is done
 completely or not at all. The core's CU processing is not affected. After the
 ring reset the first request is accepted once the core side has closed the
-interrupted handshake, a few ring cycles later; ``ring_in_ready`` stays low
-until then.
+interrupted handshake, within 10 ring cycles after ``ring_rst_n`` rises.
+``ring_in_ready`` stays low until then.
 
 Test modes
 ----------
 
 ``scan_mode`` and ``mbist_mode`` are static: change them only while
 ``core_rst_n`` is asserted. In ``mbist`` mode the data interfaces hold their
-ready signals low, and BIST_CONTROL starts the march test. Every macro's
-contents are lost, so reload the bin-cost table after BIST. ``scan_en`` must be
-0 outside scan shift.
+ready signals low, and BIST_CONTROL starts the march test. BIST takes 2,560
+core cycles, ten operations on each of 256 addresses. Every macro's contents
+are lost, so reload the bin-cost table after BIST. ``scan_en`` must be 0
+outside scan shift.
+
+In scan mode the reset synchronizers' asynchronous reset is held off, so
+``core_rst_n`` and ``ring_rst_n`` have no effect and the scan chains control
+the logic's reset. The data ports and the ring are not used in scan mode, and
+what they do is free. To leave scan mode, assert both resets, clear
+``scan_mode``, and hold each reset for its minimum length after ``scan_mode``
+falls. A scan shift leaves every flop at random, so both domains must be
+reset.

@@ -222,8 +222,9 @@ The result of a CU is a packet of 64-bit words, in this order:
 words               content          layout
 =================== ================ ==========================================
 0                   header           [0] scan (0 horizontal, 1 vertical),
-                                     [5:1] ``P``, [7:6] size code,
-                                     [32:8] cost, [43:33] ``E``,
+                                     [5:1] ``P``, [7:6] size code (2 for
+                                     a CU sent with 3), [32:8] cost,
+                                     [43:33] ``E``,
                                      [49:44] ``Q``, [63:50] zero
 1                   reuse flags      [62:0] ``reuse[j]`` for ``j < Q0``, else 0
 2 to 17             palette          entry ``2i`` in [29:0] and ``2i+1`` in
@@ -261,9 +262,12 @@ C     ``plt_mapper``,              ``N + 9``, or ``2N + 9`` when ``P``     sampl
       ``plt_escape``               exceeds ``MAP_WIDTH``
 D     two ``plt_trellis`` lanes    ``N + 8``                              map halves, back-pointer RAMs
 E     ``plt_traceback``            ``N/4 + 6``                            back-pointer RAM, map halves
-F     ``plt_traceback`` (emit)     ``50 + N/4 + max(N/4, E/2)`` at most    map halves, record half,
+F     ``plt_traceback`` (emit)     ``50 + N/4 + max(N/4, E/2)`` at most   map halves, record half,
                                                                           sample half (32x32)
 ===== ============================ ====================================== ============================
+
+For a lone CU, the last result word is taken at most 32 cycles later than the
+sum of the stage figures after its header word is taken.
 
 Stage ``X`` starts CU ``k`` when stage ``X - 1`` has finished it, stage ``X``
 has finished CU ``k - 1``, and the resources that the stage takes are free of
@@ -316,7 +320,12 @@ target                       2,300                     650
 
 The 32x32 range runs from the peak workload to a CU in which every sample
 escapes. The testbench's sustained runs measure the intervals
-(``bench_cu32_interval_cycles`` and ``bench_cu16_interval_cycles``).
+(``bench_cu32_interval_cycles`` and ``bench_cu16_interval_cycles``) over a
+window of nine intervals. Short and long intervals alternate, and the window
+holds five short ones, so it reads below the sustained interval, the mean over
+whole pairs. The block is built at ``MAP_WIDTH`` 32. At 16 the 16x16 interval
+reaches about 650 to 690 cycles, over its 650-cycle target (32x32 about 2,500
+to 2,700), so a width of 16 does not meet the targets.
 
 Memories
 --------
@@ -372,8 +381,10 @@ ring node, which runs on
 ``ring_rst_n`` are active low. Each passes a reset synchronizer with
 asynchronous assertion and synchronous release, then two ordinary flops, so that
 the reset reaches the logic and the port gating aligned to its clock. Only the
-synchronizers' first two flops reset asynchronously, and they are bypassed in
-``scan_mode``. Every other flop has a synchronous reset or none.
+synchronizers' first two flops reset asynchronously. In ``scan_mode`` their
+asynchronous reset is held off, so ``core_rst_n`` and ``ring_rst_n`` have no
+effect and the scan chains control the logic's reset through the last two
+flops. Every other flop has a synchronous reset or none.
 
 Each unit's registers are clocked through a clock gate whose enable is ORed
 with the unit's reset, so every gated flop sees clock edges while it is in
@@ -435,9 +446,13 @@ Test modes
 
 Full scan uses 16 chains, stitched by location after placement: chains 0 to 14
 on ``core_clk`` and chain 15 on ``ring_clk``. ``scan_en`` selects shift and
-also drives the test enable of every clock gate. ``scan_mode`` bypasses the
-reset synchronizers. The scan flops (SDFHx1) have only an inverted output, so a
-chain inverts at every stage.
+also drives the test enable of every clock gate. In ``scan_mode`` the reset
+pins have no effect, and the data ports and the ring are not used, so what they
+do is free. To leave scan mode, both resets are asserted, ``scan_mode`` is
+cleared, and each reset is held for its minimum length after ``scan_mode``
+falls. A scan shift leaves every flop at random, so both domains must be reset.
+The scan flops (SDFHx1) have only an inverted output, so a chain inverts at
+every stage.
 
 In ``mbist`` mode the BIST engine runs March C- on all twelve macros in
 parallel, each over its own depth, the register files through their separate

@@ -356,8 +356,9 @@ def scan_sections(netlist, settings, top):
             detail = (f"``{plain(name)}`` from " + ", ".join(f"``{plain(cells[source][1])}``" for source in foreign)
                       + f" on ``{clock_of[foreign[0]]}``")
         elif "ASR" in master or master.startswith("ASYNC"):
-            reason = ("Flops with asynchronous set or reset", "the kit's scan flop has neither, and ``scan_mode`` "
-                      "bypasses these reset synchronizer stages instead")
+            reason = ("Flops with asynchronous set or reset", "the kit's scan flop has neither, and in "
+                      "``scan_mode`` their asynchronous reset is held off, so the scan chains set the logic's reset "
+                      "through the synchronizers' last two flops")
             detail = f"``{plain(name)}``"
         else:
             reason = (f"Other {master} flops", "the scan stage swaps only plain DFFHQNx1 flops")

@@ -541,8 +541,8 @@ they differ.
 | hold at SS, TT and FF | slack >= 0 (release bar: at least +2 ps at FF) | +12.6 ps SS, +12.9 ps TT, +9.1 ps FF in every mode [+26.9, +18.6, +7.3] | signoff-21 |
 | standard-cell area | at most 13,187 um2 (release 1.3 less 10%) | 12,370 um2, 15.6% below release 1.3 [14,652.4] | signoff-21 goal |
 | die area | at most 45,250 um2, 3:2, long side east-west | 255.6 x 170.4 um, 43,554 um2 [267 x 178 um, 47,526 um2] | signoff-21 goal |
-| sustained 32x32 interval | 2,300 cycles | 1,883 (peak workload), 1,883 (all escape), 1,883 ns at 1.0 GHz | signoff-21 bench and goals |
-| sustained 16x16 interval | 650 cycles | 518, 518 ns | signoff-21 bench and goals |
+| sustained 32x32 interval | 2,300 cycles | bench 1,883 (peak workload, QP 20 to 28, Q0 0 to 63) and 1,883 (all escape, QP 36 to 41, Q0 0); over whole pairs of CUs 2,009 and 2,176 | signoff-21 bench and goals; run width-2 (`runs/map_width.rst`) |
+| sustained 16x16 interval | 650 cycles | bench 518; over whole pairs of CUs 539 | signoff-21 bench and goals; run width-2 |
 | mapper width | 16 to 32, planned 32 | 32 | `runs/map_width.rst` |
 | placed cells | about 50,000 (estimate) | 96,632 standard cells at sign-off, 826 of them spares and their ties [102,901] | route-21 |
 | synthesized cells | at most 150,000 | 88,840 [97,099] | signoff-21 |
@@ -681,6 +681,14 @@ Open:
   ([runs/backend_10.rst](runs/backend_10.rst), sections 4 and 7).
 - The DRC deck judged one draw of 94 of the 468 windows of route-21's GDS;
   the 17 rules that stock blocks break are not judged.
+- The testbench's interval figures, which sign-off's goals judge, are means
+  over a window of nine intervals, five of them the shorter of an
+  alternating pair, so they read below the sustained interval: 1,883 against
+  2,009 (peak workload) and 2,176 (all escape) for 32x32, 518 against 539 for
+  16x16, all within the targets (run width-2, `runs/map_width.rst`). The
+  bench is locked as release 1.2's and was not changed. In the same run,
+  stage F of lone 8x8 and 16x16 CUs with a full predictor took 2.5 to 5.5
+  cycles over its figure, which was not traced further.
 - The metal-only change path runs only at release 1.2's commit 3cabae5 (as
   `make signoff` there). At this commit it is outside the build and CI, so a
   metal-only change on release 2.1's spares has no runnable target until the
