@@ -353,7 +353,8 @@ finding.
        ``--release`` claim, and the README saying that release 2.1 is not
        signed off while release 2.0 stays the signed-off part.
      - the first attempt met the goal at the clock tree stage (run pwr-3) and
-       at sign-off (signoff-22), so the fallback was not used and
+       at sign-off (signoff-22, and signoff-24 of the release build), so the
+       fallback was not used and
        ``signoff/pending`` stays empty
    * - PR-2
      - serious
@@ -366,7 +367,7 @@ finding.
      - ``make gate-enables`` on pwr-3: the new enables' worst slack with
        ideal clocks at placement and with propagated clocks after the clock
        tree stage, and the stage's setup of +25.1 ps with no failing
-       endpoint; sign-off ``slack`` in signoff-22
+       endpoint; sign-off ``slack`` in signoff-22 and signoff-24
    * - PR-3
      - serious
      - Sign-off's power check needs routed nets, and the clock power script
@@ -389,7 +390,8 @@ finding.
        release's activity. Mutants ran with the locked bench alone before the
        freeze. The design is not changed to remove a survivor.
      - sign-off ``mutants`` on the frozen RTL (the four survivors of release
-       2.0, none in the new lines) and in signoff-22; the enable shares in
+       2.0, none in the new lines) and in signoff-22 and signoff-24; the
+       enable shares in
        ``runs/backend_10.rst``, section 5
    * - PR-5
      - serious

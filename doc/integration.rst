@@ -29,12 +29,10 @@ whose clock insertion delays and port timing come from the new layout inside
 the outline. What does not change is the outline, the pins and their
 positions, layers and order, the bumps, the abstract (LEF), the ports, the
 protocols, the register map, the port budgets, the clocks and the modes.
-Release 2.1 is commit 56dc82d, and is not yet signed off: its first build met
-the power goal and failed routing on one marker, which the commit's ECO step
-answers. Until its clean build passes sign-off, the generated figures named
-above stay release 2.0's (sign-off run release-21, build route-21), and
-release 2.0 is the part to integrate. Release 2.1 is rebuilt by ``git
-checkout 56dc82d && make signoff`` beside its lock folder.
+Release 2.1 is commit 56dc82d, signed off on build route-24, and is the part
+to integrate. The generated figures named above are release 2.1's (sign-off
+run signoff-24, build route-24). It is rebuilt by ``git checkout 56dc82d &&
+make signoff`` beside its lock folder.
 
 Release 2.0 is the 1.0 GHz block in a smaller outline than release 1.3, with
 release 1.3's ports, protocols, register map, port budgets, clocks and modes,
@@ -233,8 +231,9 @@ the register ring, its ring node, the schedule and the control registers of
 the side and traceback units sit. Grid points on a macro or in the most
 crowded tenth of the core's 10 um tiles are left out. Each release places
 them on its own placement: 68 clusters in release 1.2, 71 in release 1.3 and
-59 in release 2.0 (826 cells, 0.89% of the standard-cell area). The picture
-below shows release 2.0's 59 (build route-21), none of them used:
+59 in release 2.0 and 65 in release 2.1 (910 cells, 0.99% of the
+standard-cell area). The picture below shows release 2.1's 65 (build
+route-24), none of them used:
 
 .. image:: img/spares.png
    :alt: Spare clusters on the core, dense regions outlined in green, crowded

@@ -924,12 +924,45 @@ taps and fill. A record of each run is in the file named in the last column.
      - ``backend_10.rst``
    * - route-23
      - 56dc82d, ``make signoff`` from a clean checkout
-     - ECO round 2, running when the record was written
+     - ECO round 2's route, stopped there
      -
      -
      -
      -
      - 0 router violations after ECO round 1 (the marker's cell moved 0.108 um)
      -
+     - 255.6 x 170.4
+     - ``backend_10.rst``
+   * - route-24
+     - 56dc82d, ``make signoff`` from a clean checkout
+     - final, sign-off and own checks, exit status 0
+     - +26.8
+     - 0
+     - +10.0
+     - 0
+     - 0 router violations after ECO round 1 (the marker's cell moved 0.108 um)
+     - 96,686; 31.92 mW at the peak workload (goal at most 33.1)
+     - 255.6 x 170.4
+     - ``backend_10.rst``
+   * - signoff-24
+     - sign-off of route-24
+     - ``SIGNOFF PASS``, 30 checks passed, the six goals among them
+     - +26.8
+     - 0
+     - +10.0
+     -
+     - 0 DRC markers; 0 router violations
+     - 12,375.0 um2 of standard cells
+     - 255.6 x 170.4
+     - ``backend_10.rst``
+   * - release-24
+     - sign-off of route-24 with the release bars
+     - full sign-off with the release bars, SIGNOFF PASS (31 checks passed, ``record`` within tolerance of signoff-24)
+     - +26.8
+     - 0
+     - +10.0
+     -
+     - 0 DRC markers; 0 router violations
+     - 12,375.0 um2 of standard cells
      - 255.6 x 170.4
      - ``backend_10.rst``

@@ -326,27 +326,59 @@ routes 25 nets again instead of 20; that database was not routed again, since
 the clean build below routes the same database.
 
 **Run route-23.** ``make signoff SIGNOFF_ARGS=--record SIGNOFF_JOBS=10`` from
-a clean clone of 56dc82d with an empty build folder, started at 05:09. It is
-release 2.1's build for sign-off. Its detailed route is route-22's
-(``7_2_route.def`` byte-identical), with the same marker. ECO round 1 moved
-``_156168_`` 0.108 um east and routed 184 nets again, and the route ended with
-no violation (1,210, 52, 4, 4 and 0 in its first passes; 1,100 s against
-route-22's 1,476 s). Round 2 found no violating net, setup +24.7 ps and hold
-+8.7 ps, and repaired six slew or capacitance violations. The run was in
-round 2's route at 06:52, and its sign-off had not run when this record was
-written.
+a clean clone of 56dc82d with an empty build folder, started at 05:09. Its
+detailed route is route-22's (``7_2_route.def`` byte-identical), with the
+same marker. ECO round 1 moved ``_156168_`` 0.108 um east and routed 184 nets
+again, and the route ended with no violation (1,100 s against route-22's
+1,476 s). Round 2 found no violating net, setup +24.7 ps and hold +8.7 ps,
+and repaired six slew or capacitance violations. The run was stopped in
+round 2's route and never reached sign-off.
+
+**Run route-24.** ``make signoff SIGNOFF_ARGS=--record SIGNOFF_JOBS=10`` from
+a clean clone of 56dc82d with an empty build folder (build folder linked to
+an empty folder under ``/var/cache``), 18:47 to 22:01 on 2026-12-28, exit
+status 0. It is release 2.1's build. The stages took: synthesis 180 s,
+global placement 795 s, placement 167 s, clock trees 544 s, global route 998
+s, detailed route 3,081 s, ECO round 1 217 + 1,302 s, round 2 199 + 1,196 s,
+final 169 s, GDS and the three timing models 4 minutes. A make ci and bench
+runs shared the machine up to the clock tree stage. The global and detailed
+routes took 23% and 17% longer than route-22's, which was not looked into.
+The detailed route again ended on the one marker (1 violation in the last
+pass). ECO round 1 read setup +8.0 ps and hold +1.9 ps against the
+margins, moved ``_156168_`` 0.108 um from the marker, added 70 cells and
+routed 184 nets again with 0 violations (1,210, 80, 52, 4, 4, 0 by pass).
+Round 2 read +24.7 and +8.7 ps, added 6 cells for slew and capacitance and
+routed 18 nets again with 0 violations.
+
+Sign-off run signoff-24 on the final database ended ``SIGNOFF PASS`` (30
+passed; not applicable: ``antenna``, ``rebuilt``, ``levels``, ``record``),
+with ``routing`` at 0 violations, 0 opens and 0 shorts in 97,156 signal
+nets, ``frozen`` against release 2.0's outline passing on pins, pin order,
+outline, ports and placement (0 changes), and the six goals, ``power_mw``
+31.92 mW against at most 33.1 among them. ``check-margins`` passed (setup at
+SS +26.8 ps, hold at FF +10.0 ps), so make signoff took no sign-off ECO. The
+own checks and their bad inputs then passed (section 6).
+``runs/signoff.csv`` is signoff-24's record.
+
+The release run release-24 (``signoff run signoff/plt_search.toml --release
+-j 8 --out build/signoff/release24`` on the same build) ended ``SIGNOFF
+PASS`` (31 passed, ``record`` 20 of 20 within tolerance of signoff-24), and
+``signoff lock`` passed. ``make docs`` wrote the IR drop report, the
+integration figures and the timing model comparison from signoff-24 and
+route-24 (the models within 0.6 ps of the block at SS and 0.4 ps at FF).
 
 5. Before and after
 -------------------
 
-Release 2.0 is route-21 with signoff-21 and its own checks; release 2.1's
-build is route-22 with signoff-22 and its own checks, which failed sign-off
-on the one M1 marker alone. Power by part, by gate and by unit is in
-`power_route21.rst <power_route21.rst>`_ and `power_route22.rst
-<power_route22.rst>`_ (each with its own sign-off run's activity).
+Release 2.0 is route-21 with signoff-21 and its own checks; release 2.1 is
+route-24 with signoff-24 and its own checks. Route-22's figures are the same
+within 0.3 ps except for its one router marker. Power by part, by gate and by
+unit is in `power_route21.rst <power_route21.rst>`_ and `power_route24.rst
+<power_route24.rst>`_ (each with its own sign-off run's activity), and for
+route-22 in `power_route22.rst <power_route22.rst>`_.
 
 =========================================== ================================ ================================
-figure                                      release 2.0 (route-21)           route-22 (fca04ba)
+figure                                      release 2.0 (route-21)           release 2.1 (route-24, 56dc82d)
 =========================================== ================================ ================================
 power at the peak workload, TT              34.86 mW                         31.92 mW (goal at most 33.1)
 standard cells (block less macros)          17.50 mW                         14.56 mW (-2.94, -16.8%)
@@ -363,7 +395,7 @@ combinational: mapper, lanes, traceback     1.20, 0.65 + 0.63, 0.30          1.2
 setup at SS, func / mbist / scan_shift      +26.9 / +26.9 / +785.1 ps        +26.8 / +26.8 / +643.4 ps
 setup at TT                                 +153.1 / +203.2 / +852.1         +140.7 / +207.4 / +747.7
 setup at FF                                 +203.5 / +261.7 / +885.8         +189.1 / +263.2 / +804.7
-hold at SS / TT / FF, every mode            +12.6 / +12.9 / +9.1 ps          +11.8 / +14.7 / +10.0 ps
+hold at SS / TT / FF, every mode            +12.6 / +12.9 / +9.1 ps          +11.5 / +14.7 / +10.0 ps
 core_clk insertion at SS (own script)       224.8 to 317.7 ps                233.7 to 318.5 ps (31.5 under 350)
 register skew, sign-off; own script         56.0; 61.1 ps                    47.5; 53.2 ps
 port registers from the mean at SS          17.1 ps (sign-off)               23.0 ps (sign-off), 25.3 (own)
@@ -379,12 +411,13 @@ hold buffers (placement, global route, ECO) 1,267 (233, 1,004, 30)           1,3
 scan chains                                 16 of 13,995 flops               16 of 13,999 flops
 spares                                      59 clusters, 826 cells, 0.89%    65 clusters, 910 cells, 0.99%
 static IR drop VSS / VDD; at 1.25 times     8.86 / 5.41; 11.07 / 6.76 mV     8.75 / 5.98; 10.94 / 7.48 mV
-DRC; LVS                                    0 markers; 0 opens, 0 shorts     0 markers; passes
-router violations (``routing``)             0                                1 (M1 spacing), ``SIGNOFF FAIL``
+DRC; LVS                                    0 markers; 0 opens, 0 shorts     0 markers; 0 opens, 0 shorts
+router violations (``routing``)             0                                0, ``SIGNOFF PASS``
 intervals: workload / all escape / 16x16    1,883 / 1,883 / 518 cycles       1,883 / 1,883 / 518 cycles
 =========================================== ================================ ================================
 
-The new gates' enable shares on signoff-22's activity follow the analysis:
+The new gates' enable shares on signoff-22's activity (signoff-24's are the
+same to the figures shown) follow the analysis:
 the record copy 0.04% of the cycles, the lanes' constants 0.13% (three
 cycles a CU), each escape flag row 0.05% to 0.19%, each queue entry 0.21% to
 0.22%, each tile slot 2.7%, the line indices and both map writes 10.9%, the
@@ -398,10 +431,18 @@ Power by gate family on signoff-22's activity: the ten new gates' copies
 draw 0.32 mW with their gated leaf nets, the unit gates of the mapper, the
 traceback and the lanes 1.52 mW against 2.73 mW in release 2.0.
 
-6. Own checks on route-22
--------------------------
+6. Own checks
+-------------
 
-The own checks were run by hand on route-22's final database and netlist
+On route-24, make signoff ran the own checks and their bad inputs on the
+final database and netlist: scan shift through 16 chains of 13,999 flops,
+four-state reset of the RTL and the netlist, the clock script in 9 sessions
+within the limits (core_clk at SS 233.7 to 318.5 ps, skew 53.2 ps), SLVT
+16.2%, utilization 52.05% placed, the power targets (clock 7.056 mW, total
+31.919 mW) and the release margins passed, and each failed on its bad input
+(0 of 7 bad inputs passed).
+
+On route-22 the own checks were run by hand on route-22's final database and netlist
 after the stopped sign-off ECO (``make own-checks`` and ``make
 own-checks-bad`` with ``DB=build/flow/9_final.odb``): scan shift through 16
 chains of 13,999 flops, four-state reset of the RTL and the netlist, the
@@ -414,11 +455,6 @@ failed on its bad input.
 7. Open
 -------
 
-- Release 2.1 is not signed off: route-22 failed ``routing`` on one M1
-  spacing marker, and route-23, the clean build of the commit with the ECO
-  move, had cleared the marker in ECO round 1 but not reached sign-off when
-  this record was written. Its sign-off and the ``--release`` run on it are
-  release 2.1's done-when.
 - The marker's cause is the placement of two cells whose output pins meet at
   their common edge; the detailed placement does not keep such pairs apart,
   and the ECO move answers it only after routing.

@@ -4,19 +4,19 @@ plt_search,bench_cu32_interval_cycles,1883
 plt_search,bench_escape32_interval_cycles,1883
 plt_search,bench_peak_from_ns,23736
 plt_search,bench_peak_to_ns,33151
-plt_search,cell_area_um2,12370.1
+plt_search,cell_area_um2,12375
 plt_search,core_area_um2,42628.1
 plt_search,die_area_um2,43554.2
 plt_search,excepted_endpoints,476
 plt_search,exceptions,15
-plt_search,hold_slack_ns,0.009062
+plt_search,hold_slack_ns,0.01
 plt_search,max_delays_ns,1
 plt_search,period_ns,1
-plt_search,power_mw,34.8595
-plt_search,setup_slack_ns,0.026933
-plt_search,synth_cells,88840
-plt_search,timed_endpoints,91561
-plt_search,wire_length_um,699004
+plt_search,power_mw,31.9189
+plt_search,setup_slack_ns,0.026765
+plt_search,synth_cells,88487
+plt_search,timed_endpoints,91585
+plt_search,wire_length_um,688749
 plt_search_base,bench_cu16_interval_cycles,519
 plt_search_base,bench_cu32_interval_cycles,1885
 plt_search_base,bench_escape32_interval_cycles,1885

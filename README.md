@@ -7,13 +7,12 @@ every sample to its nearest entry or to escape, searches both traverse scans
 with a four-state trellis priced by CABAC bin costs, and returns the cheaper
 scan's palette, runs, indices, escape levels, updated predictor and cost. The
 block is built flat in ASAP7 with twelve SRAM macros and its own power grid up
-to M9. Release 2.0 (commit 8e40965) is the signed-off part: the 1.0 GHz block
-in a 255.6 x 170.4 um outline with 15.6% less standard-cell area than release
-1.3, signed off on build route-21. Release 2.1 (commit 56dc82d) is release
-2.0's block with 16.8% less standard-cell power at the peak workload, a
-drop-in for release 2.0; its first build met every figure but failed sign-off
-on one M1 spacing marker, and its clean build with the fix is not yet signed
-off. Release 1.3 (commit d906cf3) stays the 1.0 GHz
+to M9. Release 2.1 (commit 56dc82d) is the signed-off part: release 2.0's
+1.0 GHz block in its 255.6 x 170.4 um outline with 16.8% less standard-cell
+power at the peak workload, a drop-in for release 2.0, signed off on build
+route-24 (runs signoff-24 and release-24). Release 2.0 (commit 8e40965) has
+15.6% less standard-cell area than release 1.3. Release 1.3 (commit d906cf3)
+stays the 1.0 GHz
 part and release 1.2 (commit 3cabae5) the 900 MHz part in a 267 x 178 um
 outline.
 
@@ -23,14 +22,15 @@ outline.
 
 Release 2.1 takes 2.94 mW (16.8%) off the standard cells' power at the peak
 workload at TT: the block draws 31.92 mW against release 2.0's 34.86 mW (goal
-at most 33.1 mW), in sign-off run signoff-22 on build route-22. Function, interfaces, the
+at most 33.1 mW), in sign-off run signoff-24 on build route-24. Function, interfaces, the
 register map, the twelve macros, `MAP_WIDTH` 32, the 1.000 ns period, the
 throughput and every other target stay, and so do the outline, the pins, the
 grid and the bumps: release 2.1 is a drop-in for release 2.0. The record is
 [runs/backend_10.rst](runs/backend_10.rst), and the power analysis of release
 2.0 by group, clock gate, register group and unit is
 [runs/power_route21.rst](runs/power_route21.rst), with release 2.1's in
-[runs/power_route22.rst](runs/power_route22.rst).
+[runs/power_route24.rst](runs/power_route24.rst) (and its first build's in
+[runs/power_route22.rst](runs/power_route22.rst)).
 
 The analysis found 5.29 mW of register clocking on edges at which the
 register group changes nothing: 7.65 mW of the standard cells' 17.50 mW is
@@ -79,39 +79,39 @@ folder, by
 
     git checkout 56dc82d && make signoff
 
-**Release 2.1 is not yet signed off as the requirements define it, and
-release 2.0 stays the signed-off part.** Run route-22 is `make signoff
-SIGNOFF_ARGS=--record SIGNOFF_JOBS=10` from a clean checkout of fca04ba with
-an empty build folder (2026-12-28, from 02:54). Its detailed route left one M1
-spacing marker of 0.017 um between the outputs of two abutting cells
-(`_090975_`, MAJIxp5, and `_156168_`, NAND5xp2, at 58.74, 138.30 um), and
-both ECO rounds, which route the violating nets again, kept it through all 64
-passes. Sign-off run signoff-22 ended `SIGNOFF FAIL` on that marker alone
-(`routing`); its 29 other checks passed, `lock`, `frozen` against release
-2.0's outline and the six goals among them (power 31.92 mW against at most
-33.1). The sign-off ECO that the target then started was stopped, since its
-script was the one that had kept the marker, and the own checks passed on the
-final database (run by hand; each failed on its bad input). Commit 56dc82d
-lets the timing ECO move one of two cells that meet at such a marker two sites
-away from it before the nets are routed again; on route-22's database it
-moves `_156168_` 0.108 um into free sites. Run route-23, the same command from
-a clean checkout of 56dc82d, started at 05:09; its detailed route is
-route-22's, byte for byte, and its first ECO round moved that cell and routed
-clean (0 violations). It was in the second ECO round when this was written;
-its sign-off and the `--release` run on it are what release 2.1 still needs. `signoff lock` passes, and `signoff/pending` stays empty, since
-the power goal is met.
+**Release 2.1 is signed off on build route-24.** Run route-24 is `make
+signoff SIGNOFF_ARGS=--record SIGNOFF_JOBS=10` from a clean checkout of
+56dc82d with an empty build folder (2026-12-28, 18:47 to 22:01, exit status
+0). Sign-off run signoff-24 ended `SIGNOFF PASS` (30 passed; not applicable:
+`antenna`, `rebuilt`, `levels`, `record`), with `frozen` against release
+2.0's outline (pins, pin order, outline, ports, placement: 0 changes) and the
+six goals passing, power 31.92 mW against at most 33.1 among them. The
+release margins passed (`check-margins`), so no sign-off ECO ran, and the own
+checks passed, each failing on its bad input. The release run release-24
+(`signoff run signoff/plt_search.toml --release -j 8 --out
+build/signoff/release24`, same build) ended `SIGNOFF PASS` (31 passed,
+`record` within tolerance of signoff-24). `signoff lock` passes, and
+`signoff/pending` is empty.
 
-Figures of route-22 (signoff-22 and the own checks on it) against release
+The first build, route-22 from fca04ba, failed `routing` on one M1 spacing
+marker of 0.017 um between the outputs of two abutting cells (`_090975_`,
+MAJIxp5, and `_156168_`, NAND5xp2, at 58.74, 138.30 um), which both ECO
+reroutes kept. Commit 56dc82d lets the timing ECO move one of two such cells
+two sites away before the nets are routed again. In route-24, ECO round 1
+moved `_156168_` 0.108 um and routed with 0 violations. Every other figure
+of route-24 equals route-22's within 0.3 ps.
+
+Figures of route-24 (signoff-24 and the own checks on it) against release
 2.0 (route-21, signoff-21):
 
-| figure | route-22 (release 2.1, fca04ba) | release 2.0, route-21 |
+| figure | release 2.1, route-24 (56dc82d) | release 2.0, route-21 |
 | --- | --- | --- |
 | power at the peak workload, TT | 31.92 mW (clock 7.06, sequential 4.17, combinational 3.34, macros 17.36, leakage 0.21) | 34.86 mW (7.82, 6.37, 3.31, 17.36, 0.22) |
 | standard cells' power | 14.56 mW (-16.8%) | 17.50 mW |
 | setup at SS, func / mbist / scan_shift | +26.8 / +26.8 / +643.4 ps | +26.9 / +26.9 / +785.1 |
 | setup at TT, func / mbist / scan_shift | +140.7 / +207.4 / +747.7 ps | +153.1 / +203.2 / +852.1 |
 | setup at FF, func / mbist / scan_shift | +189.1 / +263.2 / +804.7 ps | +203.5 / +261.7 / +885.8 |
-| hold at SS / TT / FF, every mode | +11.8 / +14.7 / +10.0 ps | +12.6 / +12.9 / +9.1 |
+| hold at SS / TT / FF, every mode | +11.5 / +14.7 / +10.0 ps | +12.6 / +12.9 / +9.1 |
 | core_clk insertion at SS (own script) | 233.7 to 318.5 ps (31.5 ps under 350) | 224.8 to 317.7 |
 | register skew at SS, sign-off; own script | 47.5; 53.2 ps | 56.0; 61.1 |
 | port registers from the mean at SS, sign-off | 23.0 ps | 17.1 |
@@ -122,18 +122,16 @@ Figures of route-22 (signoff-22 and the own checks on it) against release
 | utilization, placed with spares; at sign-off | 52.05%; 53.56% | 52.09%; 53.55% |
 | hold buffers; scan chains | 1,391; 16 chains of 13,999 flops | 1,267; 16 of 13,995 |
 | spares | 65 clusters, 910 cells (0.99%) | 59 clusters, 826 cells (0.89%) |
-| DRC; LVS; router | 0 markers in the judged rules; passes; 1 M1 spacing marker | 0; 0 opens, 0 shorts; 0 |
+| DRC; LVS; router | 0 markers in the judged rules; 0 opens, 0 shorts; 0 | 0; 0 opens, 0 shorts; 0 |
 | throughput, workload 32x32 / all escape / 16x16 | 1,883 / 1,883 / 518 cycles | the same |
 
-The figures are route-22's, which is not the signed-off build; `make docs`
-was not run from signoff-22, so the IR drop report, the integration figures,
-the timing models against the block and the routed picture stay release
-2.0's. The record of the runs is [runs/backend_10.rst](runs/backend_10.rst).
+The IR drop report, the integration figures, the timing models against the
+block and the routed picture are generated from signoff-24 and route-24
+(`make docs`). The record of the runs is
+[runs/backend_10.rst](runs/backend_10.rst).
 
 Open in release 2.1:
 
-- The clean build of 56dc82d (route-23), its sign-off, the `--release` run,
-  `make docs` and the hand-off views from it.
 - The detailed placement does not keep two cells apart whose output pins meet
   at their common edge; the ECO move answers it after routing.
 - The analysis's load shares count changes of value and so overstate a gate on
@@ -299,7 +297,7 @@ Each release is rebuilt from its commit by one command from a clean checkout:
 
 | release | commit | command |
 | --- | --- | --- |
-| 2.1, 1.0 GHz, 255.6 x 170.4 um, less power (not yet signed off) | 56dc82d | `git checkout 56dc82d && make signoff` |
+| 2.1, 1.0 GHz, 255.6 x 170.4 um, less power (route-24) | 56dc82d | `git checkout 56dc82d && make signoff` |
 | 2.0, 1.0 GHz, 255.6 x 170.4 um | 8e40965 | `git checkout 8e40965 && make signoff` |
 | 1.3, 1.0 GHz, 267 x 178 um | d906cf3 | `git checkout d906cf3 && make signoff` |
 | 1.2, 900 MHz | 3cabae5 | `git checkout 3cabae5 && make signoff` |
@@ -529,69 +527,63 @@ signoff`. Release 1.1 cut the clock network's power from 10.38 to 7.28 mW
 
 ## Targets and results
 
-Figures are release 2.0's, from build route-21 and its sign-off run
-signoff-21 (commit 8e40965), unless a row names another run; release 1.3's
-(route-12, signoff-12, at 1.0 GHz in 267 x 178 um) are in brackets where
-they differ.
+Figures are release 2.1's, from build route-24 and its sign-off run
+signoff-24 (commit 56dc82d), unless a row names another run; release 2.0's
+(route-21, signoff-21) are in brackets where they differ.
 
 | target | limit | measured | run |
 | --- | --- | --- | --- |
-| core clock, setup at SS, 5% OCV | 1.000 ns, slack >= 0 (release bar: at least +10 ps) | +26.9 ps (func), +26.9 ps (mbist), +785.1 ps (scan_shift) [+21.2, +25.8, +475.8] | signoff-21 |
-| setup at TT and FF | slack >= 0 | +153.1 ps TT, +203.5 ps FF (func); +203.2 and +261.7 ps (mbist); +852.1 and +885.8 ps (scan_shift) [+110.9, +160.2; +248.0, +293.0; +621.2, +696.9] | signoff-21 |
-| hold at SS, TT and FF | slack >= 0 (release bar: at least +2 ps at FF) | +12.6 ps SS, +12.9 ps TT, +9.1 ps FF in every mode [+26.9, +18.6, +7.3] | signoff-21 |
-| standard-cell area | at most 13,187 um2 (release 1.3 less 10%) | 12,370 um2, 15.6% below release 1.3 [14,652.4] | signoff-21 goal |
-| die area | at most 45,250 um2, 3:2, long side east-west | 255.6 x 170.4 um, 43,554 um2 [267 x 178 um, 47,526 um2] | signoff-21 goal |
-| sustained 32x32 interval | 2,300 cycles | bench 1,883 (peak workload, QP 20 to 28, Q0 0 to 63) and 1,883 (all escape, QP 36 to 41, Q0 0); over whole pairs of CUs 2,009 and 2,176 | signoff-21 bench and goals; run width-2 (`runs/map_width.rst`) |
-| sustained 16x16 interval | 650 cycles | bench 518; over whole pairs of CUs 539 | signoff-21 bench and goals; run width-2 |
+| core clock, setup at SS, 5% OCV | 1.000 ns, slack >= 0 (release bar: at least +10 ps) | +26.8 ps (func), +26.8 ps (mbist), +643.4 ps (scan_shift) [+26.9, +26.9, +785.1] | signoff-24 |
+| setup at TT and FF | slack >= 0 | +140.7 ps TT, +189.1 ps FF (func); +207.4 and +263.2 ps (mbist); +747.7 and +804.7 ps (scan_shift) [+153.1, +203.5; +203.2, +261.7; +852.1, +885.8] | signoff-24 |
+| hold at SS, TT and FF | slack >= 0 (release bar: at least +2 ps at FF) | +11.5 ps SS, +14.7 ps TT, +10.0 ps FF in every mode [+12.6, +12.9, +9.1] | signoff-24 |
+| power at 1.0 GHz, peak workload | at most 33.1 mW (goal), 37.7 mW (limit) | 31.92 mW (17.36 mW macros, 7.06 mW clock, 4.17 mW sequential, 3.34 mW combinational), standard cells 14.56 mW, 16.8% below release 2.0; activity from 23,736 to 33,151 ns of the 32x32 workload run; macro power is the stated estimate at 1.0 GHz [34.86] | signoff-24 goal |
+| standard-cell area | at most 13,187 um2 (release 1.3 less 10%) | 12,375 um2 [12,370] | signoff-24 goal |
+| die area | at most 45,250 um2, 3:2, long side east-west | 255.6 x 170.4 um, 43,554 um2 | signoff-24 goal |
+| sustained 32x32 interval | 2,300 cycles | bench 1,883 (peak workload, QP 20 to 28, Q0 0 to 63) and 1,883 (all escape, QP 36 to 41, Q0 0); over whole pairs of CUs 2,009 and 2,176 | signoff-24 bench and goals; run width-2 (`runs/map_width.rst`) |
+| sustained 16x16 interval | 650 cycles | bench 518; over whole pairs of CUs 539 | signoff-24 bench and goals; run width-2 |
 | mapper width | 16 to 32, planned 32 | 32 | `runs/map_width.rst` |
-| placed cells | about 50,000 (estimate) | 96,632 standard cells at sign-off, 826 of them spares and their ties [102,901] | route-21 |
-| synthesized cells | at most 150,000 | 88,840 [97,099] | signoff-21 |
-| proof against the RTL | every register, output and macro input | `rtl` and `equiv` pass | signoff-21 |
-| ports and their order along each edge as release 1.3 | pin order and ports kept | `frozen` passes against release 1.3's outline DEF: 0 changes | signoff-21 |
-| clock insertion at SS | at most 350 ps, release bar 15 ps of margin | 224.8 to 317.7 ps, register mean 279.3 ps (own script), 258.5 ps (sign-off) [250.2 to 332.9] | clock script on route-21, signoff-21 |
-| clock skew | at most 80 ps | 56.0 ps SS (sign-off), 61.1 ps SS and 39.0 ps FF (own script, registers) [48.7, 52.3] | signoff-21, clock script on route-21 |
-| port registers from the mean arrival | within 50 ps | 17.1 ps SS, 11.5 ps FF (sign-off) [20.0, 11.9] | signoff-21 |
-| clock slew | at most 60 ps on every pin of both trees | 40.4 ps at TT on the 14,002 register, gate and macro clock pins (`clocks`) [38.4]; 0 of 16,027 core clock and 85 ring clock tree pins over 60 ps at SS, TT or FF in every mode, worst 53.3 ps SS, 42.2 ps TT and 40.8 ps FF [51.3, 38.7, 36.9] | signoff-21, clock script on route-21 |
-| slew limit | 320 ps | 0 pins over (worst 309.8 ps at SS) [318.8] | signoff-21 |
-| hold buffers | | 1,267 (233 placement, 1,004 global route, 30 ECO) [2,331] | route-21 |
-| clock network power | at most 8.67 mW at 1.0 GHz | 7.82 mW [8.06] | signoff-21 |
-| SLVT share | at most 28% | 16.4% of cells (own check on the final database) [13.2%] | route-21 |
-| utilization | 52% | 52.09% placed with the spares (own check), 53.55% routed [52.50%, 53.98%] | route-21 |
-| spare cells | about 1% of the standard-cell area | 59 clusters, 826 cells, 104.1 um2 (0.89%) [71, 994, 0.91%] | route-21 |
-| signal layers | M1 to M7 | M2 to M7; clock nets above the leaves on M6 and M7; M8 and M9 power only | route-21 |
-| DRC | no violation | 0 markers of the 258 judged rules in the 94 of 468 windows that the deck ran on; 63,744 markers in 17 rules that stock blocks break too are not judged; macros are taken as their LEF pins | signoff-21 |
-| LVS | no mismatch | 0 opens of 97,182 nets, 0 shorts | signoff-21 |
-| static IR drop | 2.4% at the workload's power | 1.27% (VSS 8.86 mV; VDD 5.41 mV), fed at the 24 bumps; 11.07 mV (VSS) and 6.76 mV (VDD) at 1.25 times the power, against 21 mV [8.67, 4.74 mV] | signoff-21, release-21 |
-| power at 1.0 GHz, peak workload | at most 37.7 mW | 34.86 mW (17.36 mW macros, 7.82 mW clock), activity from 23,736 to 33,151 ns of the 32x32 workload run; macro power is the stated estimate at 1.0 GHz [36.31] | signoff-21 |
-| coverage | 90% of lines and branches | 99.9% and 99.9% (`coverage`) | signoff-21, and CI |
-| mutants | 26 of 30, 14 of 20 | 28 of 30 and 18 of 20 killed (`mutants`) | signoff-21, and CI |
-| memory BIST faults | each macro | 24 planted faults, each failing the mbist run with its macro named (`faults` passes) | signoff-21 |
+| placed cells | about 50,000 (estimate) | 96,686 standard cells at sign-off, 910 of them spares and their ties [96,632] | route-24 |
+| synthesized cells | at most 150,000 | 88,487 [88,840] | signoff-24 |
+| proof against the RTL | every register, output and macro input | `rtl` and `equiv` pass | signoff-24 |
+| outline, pins, pin order, ports and macro places as release 2.0 | kept | `frozen` passes against release 2.0's outline DEF: 0 changes | signoff-24 |
+| clock insertion at SS | at most 350 ps, release bar 15 ps of margin | 233.7 to 318.5 ps, register mean 289.8 ps (own script), 268.4 ps (sign-off) [224.8 to 317.7] | clock script on route-24, signoff-24 |
+| clock skew | at most 80 ps | 47.5 ps SS (sign-off), 53.2 ps SS and 31.6 ps FF (own script, registers) [56.0, 61.1, 39.0] | signoff-24, clock script on route-24 |
+| port registers from the mean arrival | within 50 ps | 23.0 ps SS, 12.4 ps FF (sign-off) [17.1, 11.5] | signoff-24 |
+| clock slew | at most 60 ps on every pin of both trees | 47.2 ps at TT on the 14,006 register, gate and macro clock pins (`clocks`) [40.4]; 0 of 16,133 core clock and 89 ring clock tree pins over 60 ps at SS, TT or FF in every mode, worst 58.5 ps SS, 47.2 ps TT and 42.6 ps FF [53.3, 42.2, 40.8] | signoff-24, clock script on route-24 |
+| slew limit | 320 ps | 0 pins over (worst 270.4 ps at SS) [309.8] | signoff-24 |
+| hold buffers | | 1,391 (165 placement, 1,173 global route, 53 ECO) [1,267] | route-24 |
+| clock network power | at most 8.67 mW at 1.0 GHz | 7.06 mW [7.82] | signoff-24 |
+| SLVT share | at most 28% | 16.2% of cells (own check on the final database) [16.4%] | route-24 |
+| utilization | 52% | 52.05% placed with the spares (own check), 53.56% routed [52.09%, 53.55%] | route-24 |
+| spare cells | about 1% of the standard-cell area | 65 clusters, 910 cells, 114.7 um2 (0.99%) [59, 826, 0.89%] | route-24 |
+| signal layers | M1 to M7 | M2 to M7; clock nets above the leaves on M6 and M7; M8 and M9 power only | route-24 |
+| DRC | no violation | 0 markers of the 258 judged rules in the 94 of 468 windows that the deck ran on; 63,143 markers in 18 rules that stock blocks break too are not judged; macros are taken as their LEF pins | signoff-24 |
+| LVS | no mismatch | 0 opens of 97,158 nets, 0 shorts | signoff-24 |
+| static IR drop | 2.4% at the workload's power | 1.25% (VSS 8.75 mV; VDD 5.98 mV), fed at the 24 bumps; 10.94 mV (VSS) and 7.48 mV (VDD) at 1.25 times the power, against 21 mV [8.86, 5.41 mV] | signoff-24, release-24 |
+| coverage | 90% of lines and branches | 99.9% and 99.9% (`coverage`) | signoff-24, and CI |
+| mutants | 26 of 30, 14 of 20 | 28 of 30 and 18 of 20 killed (`mutants`) | signoff-24, and CI |
+| memory BIST faults | each macro | 24 planted faults, each failing the mbist run with its macro named (`faults` passes) | signoff-24 |
 
 ## Status
 
-The block is signed off at release 2.0 (1.0 GHz, 255.6 x 170.4 um, commit
-8e40965) on build route-21: run signoff-21 ended `SIGNOFF PASS`, with
+The block is signed off at release 2.1 (1.0 GHz, 255.6 x 170.4 um, commit
+56dc82d) on build route-24: run signoff-24 ended `SIGNOFF PASS`, with
 `lock`, `frozen`, `equiv`, `rtl`, `slack`, `clocks`, `electrical`,
 `routing`, `drc`, `lvs`, `parasitics`, `power`, `ir`, `gatesim`, `faults`
-and the five goals (standard-cell area, die area and the three intervals)
-passing, and the project's own checks on the release's final database
-passed: scan shift through all 16 chains (13,995 flops; the 118 spare flops
-sit off the chains with their scan enable tied low), four-state reset of the
-RTL and the netlist, the clock script in every mode at SS, TT and FF, SLVT
-share, utilization, the power targets at 1.0 GHz and the release margins.
-Each own check's bad input fails it as it should (`own-checks-bad`). The
-hand-off views in `build/handoff/` were built by the same run. The release
-bars pass on the same build (run release-21, `SIGNOFF PASS`). Nothing stands
-in [signoff/pending](signoff/pending). Release 1.3 stays signed off as the
-drop-in 1.0 GHz part in 267 x 178 um (build route-12, runs signoff-12 and
-release-12), and release 1.2 at 900 MHz, each on its own commit.
-
-Release 2.1 (commit 56dc82d, RTL frozen at fca04ba) is not yet signed off.
-Its first build, route-22 from fca04ba, met the power goal (31.92 mW against
-at most 33.1) and every other check and figure, and failed `routing` on one
-M1 spacing marker; the clean build of 56dc82d (route-23) cleared the marker
-in its first ECO round and was still running when this was written. Release 2.0 stays the signed-off part until release 2.1's
-build passes sign-off and the release bars.
+and the six goals (power, standard-cell area, die area and the three
+intervals) passing, and the project's own checks on the release's final
+database passed: scan shift through all 16 chains (13,999 flops; the 130
+spare flops sit off the chains with their scan enable tied low), four-state
+reset of the RTL and the netlist, the clock script in every mode at SS, TT
+and FF, SLVT share, utilization, the power targets at 1.0 GHz and the release
+margins. Each own check's bad input fails it as it should (`own-checks-bad`).
+The hand-off views in `build/handoff/` were built by the same run. The
+release bars pass on the same build (run release-24, `SIGNOFF PASS`).
+Nothing stands in [signoff/pending](signoff/pending). Release 2.0 stays
+signed off on route-21 (runs signoff-21 and release-21), release 1.3 as the
+drop-in 1.0 GHz part in 267 x 178 um (build route-12), and release 1.2 at
+900 MHz, each on its own commit. Commits after 56dc82d change documents,
+records and the Makefiles' metal-only change targets only, not the layout.
 
 The clock script reads clock gate views whose CLK-to-GCLK arcs keep no
 condition (`scripts/clock_gate_views.py`), so that in the scan shift mode it
@@ -676,11 +668,8 @@ Open:
 - The clock gate copies still pay their clock pins at every edge (release
   1.1's record, [runs/backend_6.rst](runs/backend_6.rst)); release 2.1's
   gates keep their number at 1,284.
-- Release 2.1's sign-off: the clean build of 56dc82d (route-23), its
-  `--release` run and `make docs` from it
-  ([runs/backend_10.rst](runs/backend_10.rst), sections 4 and 7).
-- The DRC deck judged one draw of 94 of the 468 windows of route-21's GDS;
-  the 17 rules that stock blocks break are not judged.
+- The DRC deck judged one draw of 94 of the 468 windows of route-24's GDS;
+  the 18 rules that stock blocks break are not judged.
 - The testbench's interval figures, which sign-off's goals judge, are means
   over a window of nine intervals, five of them the shorter of an
   alternating pair, so they read below the sustained interval: 1,883 against
