@@ -366,6 +366,8 @@ PASS`` (31 passed, ``record`` 20 of 20 within tolerance of signoff-24), and
 ``signoff lock`` passed. ``make docs`` wrote the IR drop report, the
 integration figures and the timing model comparison from signoff-24 and
 route-24 (the models within 0.6 ps of the block at SS and 0.4 ps at FF).
+The worst setup and hold paths of signoff-24 are in `paths_signoff24.rst
+<paths_signoff24.rst>`_.
 
 5. Before and after
 -------------------
